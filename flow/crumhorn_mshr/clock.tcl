@@ -13,11 +13,12 @@ foreach partition [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 
 
 # clock tree of the top's registers
 # Clock wires are estimated on M5 and M6, where the north band routes its tree, instead of the platform's 51 ohm/um
-# average. The tree is built of LVT buffers up to x12. Without insertion delays the clock gates share one tree with
-# the registers, which left 15% less negative hold slack than a tree of their own.
+# average. The tree is built of LVT buffers up to x12. With insertion delays the gated registers span 90 ps at SS
+# (p10 to p90 463 to 505 ps); without them the clock gates joined the registers' tree, and the gated registers
+# spread over 240 ps.
 set_wire_rc -clock -layers {M5 M6}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -no_insertion_delay
+    -sink_clustering_enable
 repair_clock_nets
 
 # partition branch
@@ -54,6 +55,68 @@ foreach group $groups side {west east} {
         $iterm connect $net
     }
 }
+
+# ungated leaves against the gated registers
+# The tree balances the clock gates' inputs against the ungated registers, so registers behind a gate arrive a gate
+# and its subtree later, about 60 ps at SS. Each ungated leaf more than 15 ps ahead of the gated registers' median
+# is delayed by buffers in front of its driver, so that functional paths between them need no hold buffers.
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [leaf_driver $net]] ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set gated_arrivals {}
+set leaf_arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set arrival [$path arrival]
+    if {[behind_gate $inst]} {
+        lappend gated_arrivals $arrival
+    } else {
+        dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] $arrival
+    }
+}
+set gated_arrivals [lsort -real $gated_arrivals]
+set target [lindex $gated_arrivals [expr {[llength $gated_arrivals] / 2}]]
+set delayed 0
+dict for {net arrivals} $leaf_arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set count [expr {int(round(($target - $mean) / 20e-12))}]
+    if {$target - $mean < 15e-12 || $count < 1} continue
+    set driver [leaf_driver $net]
+    set load [get_pins [$driver getName]/A]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+            -buffer_name clkbuf_leaf_delay_$delayed -net_name clknet_leaf_delay
+        incr delayed
+    }
+}
+puts [format "cts: gated registers' median arrival %.1f ps, %d delay buffers in front of ungated leaves" \
+    [expr {$target * 1e12}] $delayed]
 
 # partitions against the top's registers
 # A partition's registers are taken to see its clock pin's arrival plus the mean of the earliest and latest clock
@@ -111,15 +174,125 @@ for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
 }
 
+# scan chains again, by clock leaf
+# Chains stitched by placement alone join neighbours on different clock branches, and most shift paths then miss
+# hold. Each chain now takes the registers of one leaf net after another, the leaves in a serpentine by place, and
+# keeps its ports and length.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+}
+set band [expr {round(10.8 * $dbu)}]
+set ordered_leaves {}
+dict for {net flops} $leaves {
+    set x 0
+    set y 0
+    foreach flop $flops {
+        lassign [$flop getLocation] flop_x flop_y
+        set x [expr {$x + $flop_x / double([llength $flops])}]
+        set y [expr {$y + $flop_y / double([llength $flops])}]
+    }
+    set row [expr {int($y) / $band}]
+    lappend ordered_leaves [list $row [expr {$row % 2 ? -$x : $x}] $flops]
+}
+set ordered_flops {}
+foreach leaf [lsort -integer -index 0 -decreasing [lsort -real -index 1 $ordered_leaves]] {
+    lassign $leaf row key flops
+    set entries {}
+    foreach flop $flops {
+        lassign [$flop getLocation] flop_x flop_y
+        lappend entries [list [expr {$row % 2 ? -$flop_x : $flop_x}] $flop]
+    }
+    foreach entry [lsort -integer -index 0 $entries] {
+        lappend ordered_flops [lindex $entry 1]
+    }
+}
+
+proc chain_head {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    while 1 {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            error "scan_in\[$port\] reaches no scan input"
+        }
+        set net $next
+    }
+}
+proc chain_tail {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm "scan_out\[$port\]"]
+    set driver [leaf_driver [$bterm getNet]]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        return [$driver findITerm A]
+    }
+    return $bterm
+}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend heads [chain_head [expr {$scan_first_port + $chain}]]
+    lappend tails [chain_tail [expr {$scan_first_port + $chain}]]
+}
+foreach flop $ordered_flops {
+    [$flop findITerm SI] disconnect
+}
+set count [llength $ordered_flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set previous [lindex $heads $chain]
+    foreach flop [lrange $ordered_flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]] {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set tail [lindex $tails $chain]
+    $tail disconnect
+    $tail connect $previous
+}
+
+# buffers that drove only old scan inputs
+set removed 0
+set swept 1
+while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set swept 1
+    }
+}
+puts "cts: [llength $ordered_flops] scan registers stitched again by clock leaf, $removed unloaded buffers removed"
+
 # repair margins
 # Hold keeps 10 ps beyond the 8 ps uncertainty for the flat timing across both levels.
 set hold_margin 10
 set setup_margin 0
 
+# long scan wires
+# The chains' first and last registers can lie far from their ports after the new order.
+estimate_parasitics -placement
+repair_design
+
 # hold repair
-# Scan chains join neighbours on different branches of the tree, and about 5,300 endpoints miss hold after it, the
-# worst of them scan inputs. Their repair needs about 9,100 buffers, more than the stage's own repair allows (it
-# stopped at 5,835 with RSZ-0060), so it runs here first, with the port budgets of the built tree.
+# About 1,350 endpoints still miss hold at FF, most of them the east column's port registers, whose clock comes
+# over the longest wires and arrives late at FF, where wire delay shrinks less than the buffers'. Their repair
+# needs about 4,400 buffers, more than the stage's own repair allows, so it runs here first, with the port budgets
+# of the built tree.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
