@@ -13,7 +13,8 @@ odb = "build/crumhorn_mshr/6_final.odb"
 gds = "build/crumhorn_mshr/6_final.gds"
 
 # Static IR drop is fed as from the package bumps: each rail has a bump every 50 um in both directions, the rails
-# about half a pitch apart, and a 16 um bump meets about 14 um of the M9 strap beneath it.
+# about half a pitch apart, and a 16 um bump meets about 14 um of the M9 strap beneath it. The points below are
+# printed by scripts/bump_sources.py 476.496 221.13 for the die.
 [power]
 sources.VDD = [
     ["M9", 34.2, 27.47], ["M9", 34.2, 34.47], ["M9", 34.2, 41.47],
@@ -58,38 +59,52 @@ sources.VSS = [
     ["M9", 6.0, 52.47], ["M9", 6.0, 59.47], ["M9", 6.0, 66.47],
     ["M9", 6.0, 102.47], ["M9", 6.0, 109.47], ["M9", 6.0, 116.47],
     ["M9", 6.0, 152.47], ["M9", 6.0, 159.47], ["M9", 6.0, 166.47],
+    ["M9", 6.0, 202.47], ["M9", 6.0, 209.47], ["M9", 6.0, 216.47],
     ["M9", 56.0, 2.47], ["M9", 56.0, 9.47], ["M9", 56.0, 16.47],
     ["M9", 56.0, 52.47], ["M9", 56.0, 59.47], ["M9", 56.0, 66.47],
     ["M9", 56.0, 102.47], ["M9", 56.0, 109.47], ["M9", 56.0, 116.47],
     ["M9", 56.0, 152.47], ["M9", 56.0, 159.47], ["M9", 56.0, 166.47],
+    ["M9", 56.0, 202.47], ["M9", 56.0, 209.47], ["M9", 56.0, 216.47],
     ["M9", 106.0, 2.47], ["M9", 106.0, 9.47], ["M9", 106.0, 16.47],
     ["M9", 106.0, 52.47], ["M9", 106.0, 59.47], ["M9", 106.0, 66.47],
     ["M9", 106.0, 102.47], ["M9", 106.0, 109.47], ["M9", 106.0, 116.47],
     ["M9", 106.0, 152.47], ["M9", 106.0, 159.47], ["M9", 106.0, 166.47],
+    ["M9", 106.0, 202.47], ["M9", 106.0, 209.47], ["M9", 106.0, 216.47],
     ["M9", 156.0, 2.47], ["M9", 156.0, 9.47], ["M9", 156.0, 16.47],
     ["M9", 156.0, 52.47], ["M9", 156.0, 59.47], ["M9", 156.0, 66.47],
     ["M9", 156.0, 102.47], ["M9", 156.0, 109.47], ["M9", 156.0, 116.47],
     ["M9", 156.0, 152.47], ["M9", 156.0, 159.47], ["M9", 156.0, 166.47],
+    ["M9", 156.0, 202.47], ["M9", 156.0, 209.47], ["M9", 156.0, 216.47],
     ["M9", 206.0, 2.47], ["M9", 206.0, 9.47], ["M9", 206.0, 16.47],
     ["M9", 206.0, 52.47], ["M9", 206.0, 59.47], ["M9", 206.0, 66.47],
     ["M9", 206.0, 102.47], ["M9", 206.0, 109.47], ["M9", 206.0, 116.47],
     ["M9", 206.0, 152.47], ["M9", 206.0, 159.47], ["M9", 206.0, 166.47],
+    ["M9", 206.0, 202.47], ["M9", 206.0, 209.47], ["M9", 206.0, 216.47],
     ["M9", 256.0, 2.47], ["M9", 256.0, 9.47], ["M9", 256.0, 16.47],
     ["M9", 256.0, 52.47], ["M9", 256.0, 59.47], ["M9", 256.0, 66.47],
     ["M9", 256.0, 102.47], ["M9", 256.0, 109.47], ["M9", 256.0, 116.47],
     ["M9", 256.0, 152.47], ["M9", 256.0, 159.47], ["M9", 256.0, 166.47],
+    ["M9", 256.0, 202.47], ["M9", 256.0, 209.47], ["M9", 256.0, 216.47],
     ["M9", 306.0, 2.47], ["M9", 306.0, 9.47], ["M9", 306.0, 16.47],
     ["M9", 306.0, 52.47], ["M9", 306.0, 59.47], ["M9", 306.0, 66.47],
     ["M9", 306.0, 102.47], ["M9", 306.0, 109.47], ["M9", 306.0, 116.47],
     ["M9", 306.0, 152.47], ["M9", 306.0, 159.47], ["M9", 306.0, 166.47],
+    ["M9", 306.0, 202.47], ["M9", 306.0, 209.47], ["M9", 306.0, 216.47],
     ["M9", 356.0, 2.47], ["M9", 356.0, 9.47], ["M9", 356.0, 16.47],
     ["M9", 356.0, 52.47], ["M9", 356.0, 59.47], ["M9", 356.0, 66.47],
     ["M9", 356.0, 102.47], ["M9", 356.0, 109.47], ["M9", 356.0, 116.47],
     ["M9", 356.0, 152.47], ["M9", 356.0, 159.47], ["M9", 356.0, 166.47],
+    ["M9", 356.0, 202.47], ["M9", 356.0, 209.47], ["M9", 356.0, 216.47],
     ["M9", 406.0, 2.47], ["M9", 406.0, 9.47], ["M9", 406.0, 16.47],
     ["M9", 406.0, 52.47], ["M9", 406.0, 59.47], ["M9", 406.0, 66.47],
     ["M9", 406.0, 102.47], ["M9", 406.0, 109.47], ["M9", 406.0, 116.47],
     ["M9", 406.0, 152.47], ["M9", 406.0, 159.47], ["M9", 406.0, 166.47],
+    ["M9", 406.0, 202.47], ["M9", 406.0, 209.47], ["M9", 406.0, 216.47],
+    ["M9", 456.0, 2.47], ["M9", 456.0, 9.47], ["M9", 456.0, 16.47],
+    ["M9", 456.0, 52.47], ["M9", 456.0, 59.47], ["M9", 456.0, 66.47],
+    ["M9", 456.0, 102.47], ["M9", 456.0, 109.47], ["M9", 456.0, 116.47],
+    ["M9", 456.0, 152.47], ["M9", 456.0, 159.47], ["M9", 456.0, 166.47],
+    ["M9", 456.0, 202.47], ["M9", 456.0, 209.47], ["M9", 456.0, 216.47],
 ]
 
 # the kit's model of this macro has other ports
@@ -123,3 +138,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by placement after synthesis"
+
+[[coverage.exclude]]
+module = "mshr_drain"
+text = ["default: state <= IDLE;"]
+reason = "the drain's state register is only ever loaded with its seven named states, so no input reaches code 7"
