@@ -296,10 +296,10 @@ The die is one row of eight partitions along the south edge, each above its own 
      - 4.05 um, routing only
      - rows under 14 um get no tap cell. Partition origins step on the 0.108 um grid where sites (0.054 um) and M3 tracks (0.036 um) meet
    * - south strip, north band, east column
-     - 19 rows (5.1 um), 88 rows (24 um) and 30 um
-     - the top's 25,000 placed cells take about 3,500 um2 of the 18,000 um2 that these hold
+     - 19 rows (5.1 um), 150 rows (40.5 um) and 60 um
+     - the channels of all eight banks meet at the centre of the band. With 88 rows (24 um) and a 30 um column, global routing of the placed top overflowed there on M2, M4 and M6, and with 150 rows and 60 um it has no overflow
    * - die
-     - 446.5 by 204.4 um, 2.18 to 1
+     - 476.5 by 221.1 um, 2.15 to 1
      - a 4 um west margin, eight partitions and seven channels (412.4 um) and the east column, by the strip, the partitions and the band
 
 The outline is fixed at RTL freeze from the measured partition area at 54% utilization.
@@ -323,6 +323,15 @@ The two macros of a partition stand one above the other, flush with its east edg
      - 0.11 um
 
 Partitions route signals on M1 to M5 and the top on M1 to M7, over the partitions on M6 and M7. M8 and M9 carry power.
+
+Clock trees
+-----------
+
+Each level has one clock tree from ``clk``, built by the tree builder with insertion delays, of LVT buffers up to x12, with clock wires estimated on M5 (partition) or M5 and M6 (top). In the partition the two macros' clock pins are held off the net while the tree is built, and each macro is then driven by an x12 buffer of its own from the parent of the nearest ungated leaf, so that it is clocked with the registers around it.
+
+At the top the builder makes one tree for the clock gates and one for the ungated registers, and the registers behind a gate arrive later by the gate and its subtree. Every ungated leaf more than 15 ps ahead of the gated registers' median is delayed by buffers in front of its driver. The partitions' clock pins are held off the tree and fed by a branch of their own, an x12 buffer under the clock pin and one over the middle of each group of four partitions. Buffers in front of the top's tree or of that branch then bring the mean arrival of the top's registers and of the partitions' registers (pin arrival plus the mean clock path of the partition's timing view) within 15 ps.
+
+Scan chains are stitched by placement after global placement. At the top they are stitched again after the tree, one clock leaf's registers after another, because chains that join neighbours on different branches miss hold on most shift paths. Each chain keeps its ports and its length.
 
 Power
 -----
