@@ -1,4 +1,5 @@
-THREADS ?= 8
+# Runs repeat exactly only at one thread count, and every stage's stamp holds it.
+THREADS ?= 6
 
 .PHONY: all signoff
 all: signoff
