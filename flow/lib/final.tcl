@@ -5,8 +5,10 @@ read_db $build_dir/6_2_drt.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Filler cells only: decap added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells only: decap added after routing can break spacing to the wires. Each threshold flavour has its
+# own implant layer, so fillers of all three are offered to match their neighbours.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
