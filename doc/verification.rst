@@ -63,16 +63,16 @@ Runs
      - A bank fills its dedicated file with lines of four loads and one store-only line, and a new line displaces the store-only line. A load to another line is decided in two cycles and a load to the victim by a search, whose latency is printed as ``shared_answer_cycles`` and must be 7, with ``req_ready`` low while it waits. A store joins through the shared file, loads fill the shared entry, and the next load is replayed in seven cycles. Two further banks present stores and loads every cycle to their displaced lines while these complete. A strided stream of new lines enters a full file in a third bank, beats of the victims arriving meanwhile, and prints ``strided_accept_rate``. The first four displacements must be taken, and a new line with all 16 buffer lines in use is replayed
      - R1, R3, R4, R5
    * - ``+test=search``
-     - Every bank displaces a line, and all eight banks then search in one cycle, each with a load held behind its search. The answers must arrive in order within 7 to 23 cycles. A load is then held behind a search while its own line's fourth beat arrives, at a different phase in each bank. The victims complete while stores and loads keep searching for them
+     - Every bank displaces a line, once the lines of the reset's first misses have completed, so that no other message reaches the arbiter. A lone search from bank 3 is answered in seven cycles. All eight banks then search in one cycle, each with a load held behind its search, and the answers must follow the round robin from bank 4: bank 4 in 7 cycles, bank 5 in 8, and so on to bank 3 in 14. A load is then held behind a search while its own line's fourth beat arrives, at a different phase in each bank. The victims complete while stores and loads keep searching for them
      - R1, R3
    * - ``+test=filter``
-     - Every bank displaces one line. While it is displaced, a load to a fresh line that shares only its first filter index, and then one that shares only its second, must each be decided in two cycles, because one counter alone never makes the filter positive
+     - Each bank has four counters under test, two in each half, listed in the run. Only one pair of indices in sixteen occurs in a bank, because both indices fold the same line bits, so the pairs are chosen from those that occur. Bank 1 first displaces seven lines that share both counters of its first pair, which takes them to seven, and releases them. Every bank then displaces a line on its first pair, and two loads that pair one of its counters with one of the second pair must be decided in two cycles, because the second pair has been zero since reset. That line is released, and every bank displaces a line on its second pair. Two loads that pair one of its counters with one of the released first pair must be decided in two cycles, and so must a load to a fresh line that shares only the first filter index of the displaced line, and then one that shares only its second, because one counter alone never makes the filter positive. The unit is reset with these lines displaced, every bank again displaces a line on its first pair, and loads that pair it with the second pair's counters must be decided in two cycles
      -
    * - ``+test=ordering``
      - Nine loads to one line, of which the ninth is replayed until the line is installed, with a store behind it. Loads and stores to a line every cycle while it drains. ``fill_dirty`` for a line with loads only and for a line with a store. Four misses in consecutive cycles to one line, the first allocating
      - R1
    * - ``+test=stores``
-     - Twice, sixteen lines of one bank (four dedicated, twelve displaced) deliver 64 fill beats back to back while a store arrives every cycle to the same bytes of a dedicated line, once with that line's beats first and once last. Then four banks take a store in every cycle around the cycle in which a line's fourth beat arrives
+     - In banks 5 and 2, four passes in which the L2 sends one beat of a line, all four beats of a line X in buffer line 2, then three beats each of two further lines, while a store to X and four stores to another line wait in the store queue. X completes while its store still waits, and its delivered line must hold the store. Each pass queues five stores, so X's store stands once in every queue place. Then, twice, sixteen lines of one bank (four dedicated, twelve displaced) deliver 64 fill beats back to back while a store arrives every cycle to the same bytes of a dedicated line, once with that line's beats first and once last. Then four banks take a store in every cycle around the cycle in which a line's fourth beat arrives
      - R2, R3
    * - ``+test=config``
      - Reads of every register and of unknown indices (5, 7f, 80, 84, ff), writes to read-only and unknown registers (81 among them), and reads back. A read while the L2 holds its request channel and every bank has line reads queued. Fill beats for ids with no read outstanding, while idle and while lines fill, with ``DROPPED_BEATS`` read back
@@ -81,7 +81,7 @@ Runs
      - Reset alone for six cycles and for one, and a reset inside the quiet period. Reset twice in mid-traffic with the L2 still answering reads made before it, and ``DROPPED_BEATS`` read after. A configuration answer held by the L2 and cancelled by reset. After each reset a miss in every bank is accepted at edge 259
      - R6, R7, R8
    * - ``+test=bist``
-     - A fault-free run from an idle unit, whose start-to-last-read-back time is printed as ``bist_cycles``. A run started with misses outstanding and a second start packet during it, with a stuck-at-one data bit planted in ``u_bank3.u_buf_hi``. A run with a stuck-on byte enable, and no data fault, in ``u_bank5.u_buf_lo``. Each must set exactly its macro's flag, show done with a cycle count of at least the 2,944 operations, keep every ``req_ready`` low while running, and be followed by traffic. A reset in the middle of a run, after which ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CONTROL`` read zero
+     - A fault-free run from an idle unit, whose start-to-last-read-back time is printed as ``bist_cycles``. A run started with misses outstanding and a second start packet during it, with a stuck-at-one data bit planted in ``u_bank3.u_buf_hi``. A run with a stuck-on byte enable, and no data fault, in ``u_bank5.u_buf_lo``, and a row alias in ``u_bank2.u_buf_hi``. Each must set exactly its macros' flags, show done with a cycle count of at least the 2,944 operations, keep every ``req_ready`` low while running, and be followed by traffic. A reset in the middle of a run, after which ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CONTROL`` read zero
      - R7
    * - ``+test=random +seed=1``, ``+seed=2``
      - 6,000 cycles of random loads and stores to twenty lines a bank, in twelve phases of varied rate, store share, L2 latency, order, gaps and back-pressure, with L1 evictions, dropped beats and register reads
@@ -119,15 +119,76 @@ Figures
 Planted faults
 --------------
 
-The macro model reads the package ``mshr_fault_pkg``, which names the instance path of one macro (for example ``crumhorn_mshr_tb.dut.u_bank3.u_buf_hi.u_macro``), a stuck-at-one data bit (-1 for none) and a stuck-on byte write enable (-1 for none). A stuck-on enable is seen only by the byte-mask test, because March C- writes whole rows. The data fault is planted only once the misses outstanding at the start packet have been delivered, so that it touches the test alone.
+The macro model reads the package ``mshr_fault_pkg``, which names the instance path of one macro (for example ``crumhorn_mshr_tb.dut.u_bank3.u_buf_hi.u_macro``), a stuck-at-one data bit (-1 for none) and a stuck-on byte write enable (-1 for none). It can also name a second macro with a row alias, in which every write to one row also writes the row whose address differs in bit 0. A stuck-on enable is seen only by the byte-mask test, because March C- writes whole rows. A row alias is seen only by March C-, because the byte-mask test writes every row alike. The faults are planted only once the misses outstanding at the start packet have been delivered, so that they touch the test alone.
+
+Coverage
+--------
+
+Coverage is taken over all runs together by ``signoff run signoff/crumhorn_mshr.toml --only coverage`` at the top and ``signoff run signoff/mshr_bank.toml --only coverage`` for the partition, whose instance in the bench is ``dut.u_bank0``. The bar is 90% of lines and 90% of branches at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``crumhorn_mshr``
+     - 100% (911 of 911)
+     - 100% (393 of 393)
+   * - ``mshr_bank``
+     - 100% (551 of 551)
+     - 100% (253 of 253)
+
+.. list-table:: Exclusions, the same at both levels
+   :header-rows: 1
+
+   * - Module
+     - Code
+     - Reason
+   * - ``mshr_drain``
+     - ``default: state <= IDLE;``
+     - the state register is only ever loaded with the seven named states, so no input reaches code 7
+
+Mutants
+-------
+
+``signoff run signoff/crumhorn_mshr.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs every run on each. The bench catches 28 of the 30 (the bar is 26) and all 20 in control logic (the bar is 14).
+
+.. list-table:: Directed steps and the mutants they were seen to fail on
+   :header-rows: 1
+
+   * - Step
+     - Run
+     - Mutant
+   * - a released counter reads zero
+     - filter
+     - ``u_bank4`` low counter 100 never stepping down, ``u_bank7`` high counter 45 stepping down to a wrong value, ``u_bank1`` high counter 23 stepping from 6 to 15
+   * - a counter reads zero after reset
+     - filter
+     - the reset of ``u_bank6`` high counter 123 lost, the reset of ``u_bank0`` low counter 65 lost
+   * - eight searches follow the round robin
+     - search
+     - bit 1 of the arbiter's round robin pointer inverted
+   * - a line completes while its store waits in each queue place
+     - stores
+     - one bit of ``u_bank5``'s pending store lines inverted, ``u_bank2``'s store count wrapping from three to zero
+   * - a row alias flagged by March C-
+     - bist
+     - the BIST controller's write select stuck at write
+
+Two mutants survive, and neither can change an output of ``crumhorn_mshr``:
+
+- The reset value of buffer line 0's beat count in ``u_bank6`` is 1 instead of 0. The count is cleared whenever the line is allocated, and no fill beat reaches a line that is not allocated, because a read is sent only for an allocated line and the top drops every beat whose id has no read outstanding.
+- The reset of place 1 of ``u_bank6``'s message queue is written to place 3. Place 1 becomes valid only through a push, which writes its operation. A stale operation that moves from place 1 to the head arrives with the head invalid, and the top takes a message only while ``sh_req_valid`` is high.
 
 What is not checked
 -------------------
 
-- Exact decision outcomes where the port state does not fix them: which line becomes a victim in general, when the shared file answers under contention, and decisions for a line between its fourth L2 beat and its first fill beat. The data of every taken miss is still checked.
+- Exact decision outcomes where the port state does not fix them: which line becomes a victim in general, when the shared file answers under contention other than the eight searches of the search run, and decisions for a line between its fourth L2 beat and its first fill beat. The data of every taken miss is still checked.
 - The exact cycle in which ``req_ready`` rises again after a search, a store-queue stall or a BIST run, and the timing of configuration writes other than ``BIST_CONTROL``.
 - The reservation round robin between banks, and the shared file's internal states, which are not visible at the ports.
 - Saturation of ``DROPPED_BEATS`` at 16'hffff.
 - Scan shift and ``test_mode``, which are held low in every run.
-- Which BIST element finds a fault. The stuck-on byte enable can only be found by the byte-mask test, but the flag does not show which element set it.
+- Which BIST element finds a fault. The stuck-on byte enable can only be found by the byte-mask test and the row alias only by March C-, but the flag does not show which element set it.
+- Bloom filter counters other than the four in each bank that the filter run drives. A fault in one of the other 252 counters of a bank shows only when traffic happens to displace a line on it.
 - Fill beats in the first cycles after ``rst_n`` falls or rises, and within eight cycles of the end of the quiet period, which the L2 model does not send so that the dropped-beat count is exact.

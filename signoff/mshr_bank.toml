@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by placement after synthesis"
+
+[[coverage.exclude]]
+module = "mshr_drain"
+text = ["default: state <= IDLE;"]
+reason = "the drain's state register is only ever loaded with its seven named states, so no input reaches code 7"

@@ -377,10 +377,25 @@ module crumhorn_mshr_tb;
         expect_register(8'(REG_BIST_STATUS), 32'd0);
     endtask
 
+    // a fresh line of bank k whose filter indices are low and high
+    function automatic logic [33:0] line_with_indices(int k, int low, int high);
+        logic [33:0] line;
+        for (int tries = 0; tries < 100000; tries++) begin
+            line = model.fresh_line(k);
+            line[20:14] = line[20:14] ^ filter_index0(line) ^ 7'(low);
+            if (filter_index1(line) == 7'(high))
+                return line;
+        end
+        model.error(k, $sformatf("no fresh line has filter indices %0d and %0d", low, high));
+        return line;
+    endfunction
+
     // a bank with its dedicated file full of lines that cannot be victims, except one, and one more line that displaces it
-    function automatic void start_displacement(int k);
+    function automatic void start_displacement(int k, int victim_low = -1, int victim_high = -1);
         for (int i = 0; i <= DISPLACING; i++)
             setup_lines[k][i] = model.fresh_line(k);
+        if (victim_low >= 0)
+            setup_lines[k][VICTIM] = line_with_indices(k, victim_low, victim_high);
         for (int i = 0; i < VICTIM; i++) begin
             set_policy(setup_lines[k][i], 1'b0, 1'b1, 4, 30, 1'b0);
             for (int j = 0; j < SHARED_SUBENTRIES; j++)
@@ -604,17 +619,13 @@ module crumhorn_mshr_tb;
         end
     endtask
 
-    // Each filter half alone must not make a search: while one line of each bank is displaced, a load to a line
-    // that shares only one of its two counters is decided in two cycles.
-    task automatic run_filter();
-        miss probe;
+    task automatic wait_displaced(int limit);
         bit done[BANKS];
         bit all_done;
-
-        for (int k = 0; k < BANKS; k++) begin
-            start_displacement(k);
+        longint start;
+        start = model.now;
+        for (int k = 0; k < BANKS; k++)
             done[k] = 0;
-        end
         all_done = 0;
         while (!all_done) begin
             tick();
@@ -623,14 +634,81 @@ module crumhorn_mshr_tb;
                 done[k] |= setup_displacing[k].taken;
                 all_done &= done[k];
             end
-            if (model.now > 3000) begin
+            if (model.now > start + limit) begin
                 model.error(-1, "displacements did not complete");
                 finish_run();
             end
         end
-        run_cycles(8);
+    endtask
 
-        // one index at a time, in every bank
+    // a load that must be decided without a search, because its line shares no counter pair with a displaced line
+    task automatic probe_counters(int k, int low, int high);
+        miss probe;
+        probe = load(k, line_with_indices(k, low, high), 0, 3);
+        probe.directed_latency = 2;
+        wait_decided(probe, 200);
+    endtask
+
+    // Eleven store-only lines of bank k share both counters, so the seven that are displaced take each counter to
+    // seven, and their releases take it back to zero.
+    task automatic count_to_seven(int k, int low, int high);
+        logic [33:0] lines[$];
+        miss stores[$];
+        for (int i = 0; i < DEDICATED_ENTRIES + 7; i++) begin
+            lines.push_back(line_with_indices(k, low, high));
+            set_policy(lines[i], 1'b1, 1'b0, 4, 30, 1'b0);
+            stores.push_back(store(k, lines[i], 8 * (i % 8), 3));
+        end
+        foreach (stores[i])
+            wait_taken(stores[i], 600);
+        run_cycles(8);
+        foreach (lines[i])
+            release_line(lines[i], 2 + i, 1);
+        wait_idle(2000);
+    endtask
+
+    // Counters must return to zero after each release and at reset, and one filter half alone must not make a
+    // search. The counters driven in each bank are listed below, and each is probed once it should be zero. Only
+    // one pair of indices in sixteen occurs in a bank, because both indices fold the same line bits, so each bank's
+    // four pairs are chosen from those that occur.
+    task automatic run_filter();
+        int count_low[BANKS] = '{9, 57, 28, 83, 100, 6, 71, 114};
+        int count_high[BANKS] = '{29, 23, 79, 48, 67, 111, 113, 45};
+        int reset_low[BANKS] = '{65, 9, 84, 27, 52, 126, 15, 66};
+        int reset_high[BANKS] = '{30, 30, 64, 63, 64, 96, 123, 46};
+        miss probe;
+
+        // one bank counts to seven while no other bank holds shared entries
+        wait_idle(2000);
+        count_to_seven(1, count_low[1], count_high[1]);
+
+        // one displacement and release in every bank, the second pair's counters being zero since the reset
+        for (int k = 0; k < BANKS; k++)
+            start_displacement(k, count_low[k], count_high[k]);
+        wait_displaced(3000);
+        for (int k = 0; k < BANKS; k++)
+            finish_displacement(k, 1'b0);
+        run_cycles(60);
+        for (int k = 0; k < BANKS; k++) begin
+            probe_counters(k, count_low[k], reset_high[k]);
+            probe_counters(k, reset_low[k], count_high[k]);
+        end
+        for (int k = 0; k < BANKS; k++)
+            release_line(setup_lines[k][VICTIM], 2, 1);
+        wait_idle(3000);
+        run_cycles(80);
+
+        // the released counters, then one index at a time, in every bank
+        for (int k = 0; k < BANKS; k++)
+            start_displacement(k, reset_low[k], reset_high[k]);
+        wait_displaced(3000);
+        for (int k = 0; k < BANKS; k++)
+            finish_displacement(k, 1'b0);
+        run_cycles(60);
+        for (int k = 0; k < BANKS; k++) begin
+            probe_counters(k, count_low[k], reset_high[k]);
+            probe_counters(k, reset_low[k], count_high[k]);
+        end
         for (int half = 0; half < 2; half++) begin
             for (int k = 0; k < BANKS; k++) begin
                 probe = load(k, sharing_line(k, setup_lines[k][VICTIM], half == 0), 0, 3);
@@ -639,18 +717,35 @@ module crumhorn_mshr_tb;
             end
         end
 
-        for (int k = 0; k < BANKS; k++) begin
+        // reset with every bank's victim displaced, after which its counters must read zero
+        for (int k = 0; k < BANKS; k++)
+            release_line(setup_lines[k][VICTIM], 320, 1);
+        run_cycles(4);
+        reset_unit(4, 1'b1);
+        wait_idle(3000);
+        for (int k = 0; k < BANKS; k++)
+            start_displacement(k, count_low[k], count_high[k]);
+        wait_displaced(3000);
+        for (int k = 0; k < BANKS; k++)
             finish_displacement(k, 1'b0);
-            release_line(setup_lines[k][VICTIM], 2, 1);
+        run_cycles(60);
+        for (int k = 0; k < BANKS; k++) begin
+            probe_counters(k, reset_low[k], count_high[k]);
+            probe_counters(k, count_low[k], reset_high[k]);
         end
+        for (int k = 0; k < BANKS; k++)
+            release_line(setup_lines[k][VICTIM], 2, 1);
     endtask
 
     task automatic run_search();
+        miss lone;
         miss searching[BANKS];
         miss behind[BANKS];
         bit done[BANKS];
         bit all_done;
 
+        // the lines of the reset's first misses complete first, so that no other message meets the searches
+        wait_idle(2000);
         model.l2_ready_percent = 60;
         for (int k = 0; k < BANKS; k++) begin
             start_displacement(k);
@@ -675,6 +770,13 @@ module crumhorn_mshr_tb;
         model.l2_ready_percent = 100;
         run_cycles(8);
 
+        // a lone search from bank 3 leaves bank 4 first in the round robin
+        lone = load(3, setup_lines[3][VICTIM], 24, 3);
+        lone.directed = EXPECT_TAKEN;
+        lone.directed_latency = SEARCH_CYCLES;
+        wait_taken(lone, 100);
+        run_cycles(4);
+
         // eight searches in one cycle, each with a miss held behind it
         for (int k = 0; k < BANKS; k++) begin
             searching[k] = load(k, setup_lines[k][VICTIM], 0, 3);
@@ -690,8 +792,9 @@ module crumhorn_mshr_tb;
             $display("bank %0d search accepted in cycle %0d, answered after %0d cycles", k, searching[k].accept_cycle, searching[k].latency);
             if (searching[k].accept_cycle != searching[0].accept_cycle)
                 model.error(k, "the eight searches were not accepted in one cycle");
-            if (searching[k].latency < SEARCH_CYCLES || searching[k].latency > SEARCH_CYCLES + 2 * BANKS)
-                model.error(k, $sformatf("search answered after %0d cycles", searching[k].latency));
+            if (searching[k].latency != SEARCH_CYCLES + (k + BANKS - 4) % BANKS)
+                model.error(k, $sformatf("search answered after %0d cycles, its turn after bank 3 gives %0d", searching[k].latency,
+                                         SEARCH_CYCLES + (k + BANKS - 4) % BANKS));
             if (behind[k].decision_cycle <= searching[k].decision_cycle)
                 model.error(k, "miss held behind a search decided before it");
         end
@@ -831,10 +934,61 @@ module crumhorn_mshr_tb;
         wait_idle(2000);
     endtask
 
+    // held beats of a line go in the given cycles from now, and a negative cycle keeps the last beat held
+    function automatic void schedule_beats(logic [33:0] line, int first, int second, int third, int fourth);
+        l2_read r;
+        r = find_read(line);
+        if (r == null)
+            return;
+        r.hold_all = 0;
+        r.hold_last = fourth < 0;
+        r.release_cycle[0] = model.now + first;
+        r.release_cycle[1] = model.now + second;
+        r.release_cycle[2] = model.now + third;
+        r.release_cycle[3] = model.now + fourth;
+    endfunction
+
+    // A store to line X waits in the store queue while the write port takes fill beats, and X completes meanwhile,
+    // so its drain must wait for the store. The other three lines get their last beats later, so that the drain is
+    // free for X. Each pass queues five stores, so over four passes X's store stands once in every queue place.
+    task automatic queued_store_lines(int k);
+        logic [33:0] lines[4];
+        logic [33:0] x_line;
+        wait_idle(2000);
+        for (int pass = 0; pass < 4; pass++) begin
+            for (int i = 0; i < 4; i++) begin
+                lines[i] = model.fresh_line(k);
+                set_policy(lines[i], 1'b1, 1'b0, 4, 30, 1'b1);
+                void'(load(k, lines[i], 8 * i, 3));
+            end
+            foreach (lines[i])
+                while (!read_seen(lines[i]))
+                    tick();
+            run_cycles(4);
+
+            // one beat of line 0, the four of X (buffer line 2), then beats of lines 0, 1 and 3 back to back
+            x_line = lines[2];
+            schedule_beats(lines[0], 1, 6, 7, -1);
+            schedule_beats(x_line, 2, 3, 4, 5);
+            schedule_beats(lines[1], 8, 9, 10, -1);
+            schedule_beats(lines[3], 11, 12, 13, -1);
+            run_cycles(3);
+            void'(store(k, x_line, 8 * pass, 3));
+            for (int i = 0; i < 4; i++)
+                void'(store(k, lines[3], 8 * i + 2, 1));
+            run_cycles(30);
+            foreach (lines[i])
+                release_last(lines[i], 2 + i);
+            wait_idle(2000);
+        end
+    endtask
+
     task automatic run_stores();
         logic [33:0] lines[BANKS];
         int banks_used[4] = '{5, 6, 7, 0};
 
+        queued_store_lines(5);
+        queued_store_lines(2);
         store_burst(3, 1'b0);
         store_burst(4, 1'b1);
 
@@ -977,8 +1131,8 @@ module crumhorn_mshr_tb;
     endtask
 
     task automatic bist_run(input string label, input int fault_bank, input int fault_macro_index,
-                            input int fault_bit, input int fault_byte, input bit with_traffic,
-                            output longint cycles);
+                            input int fault_bit, input int fault_byte, input int alias_bank, input int alias_row,
+                            input bit with_traffic, output longint cycles);
         logic [31:0] status;
         logic [31:0] fail;
         logic [31:0] control;
@@ -992,6 +1146,8 @@ module crumhorn_mshr_tb;
         expected_fail = '0;
         if (fault_bank >= 0)
             expected_fail[2 * fault_bank + fault_macro_index] = 1'b1;
+        if (alias_bank >= 0)
+            expected_fail[2 * alias_bank + 1] = 1'b1;
         if (with_traffic) begin
             model.default_policy.latency_min = 60;
             model.default_policy.latency_max = 150;
@@ -1033,6 +1189,10 @@ module crumhorn_mshr_tb;
                                                         fault_macro_index == 0 ? "u_buf_lo" : "u_buf_hi");
                 mshr_fault_pkg::fault_bit = fault_bit;
                 mshr_fault_pkg::fault_byte_enable = fault_byte;
+                if (alias_bank >= 0) begin
+                    mshr_fault_pkg::alias_macro = $sformatf("crumhorn_mshr_tb.dut.u_bank%0d.u_buf_hi.u_macro", alias_bank);
+                    mshr_fault_pkg::alias_row = alias_row;
+                end
             end
             if (with_traffic && !second_start_sent && model.now > start + 1500) begin
                 config_write(8'(REG_BIST_CONTROL), 32'd1);
@@ -1049,6 +1209,8 @@ module crumhorn_mshr_tb;
         mshr_fault_pkg::fault_macro = "";
         mshr_fault_pkg::fault_bit = 0;
         mshr_fault_pkg::fault_byte_enable = -1;
+        mshr_fault_pkg::alias_macro = "";
+        mshr_fault_pkg::alias_row = -1;
         $display("%s: run took %0d cycles by BIST_STATUS, results read back %0d cycles after the start packet",
                  label, status[31:8], cycles);
         if (status[1] !== 1'b1)
@@ -1074,7 +1236,7 @@ module crumhorn_mshr_tb;
         longint cycles;
         longint ignored;
 
-        bist_run("fault-free run", -1, 0, 0, -1, 1'b0, cycles);
+        bist_run("fault-free run", -1, 0, 0, -1, -1, -1, 1'b0, cycles);
         $display("FIGURE bist_cycles %0d", cycles);
         for (int k = 0; k < BANKS; k++) begin
             logic [33:0] line;
@@ -1084,9 +1246,9 @@ module crumhorn_mshr_tb;
         end
         wait_idle(2000);
 
-        bist_run("stuck data bit, u_bank3.u_buf_hi", 3, 1, 37, -1, 1'b1, ignored);
+        bist_run("stuck data bit, u_bank3.u_buf_hi", 3, 1, 37, -1, -1, -1, 1'b1, ignored);
         wait_idle(2000);
-        bist_run("stuck-on byte enable, u_bank5.u_buf_lo", 5, 0, -1, 6, 1'b0, ignored);
+        bist_run("stuck-on byte enable, u_bank5.u_buf_lo, and row 10 writing row 11 in u_bank2.u_buf_hi", 5, 0, -1, 6, 2, 10, 1'b0, ignored);
         for (int k = 0; k < BANKS; k++) begin
             logic [33:0] line;
             line = model.fresh_line(k);
@@ -1171,6 +1333,8 @@ module crumhorn_mshr_tb;
         mshr_fault_pkg::fault_macro = "";
         mshr_fault_pkg::fault_bit = 0;
         mshr_fault_pkg::fault_byte_enable = -1;
+        mshr_fault_pkg::alias_macro = "";
+        mshr_fault_pkg::alias_row = -1;
         $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
         reset_unit(8, 1'b1);

@@ -9,4 +9,8 @@ package mshr_fault_pkg;
     // stuck-on byte write enable of that macro, -1 for none
     int fault_byte_enable = -1;
 
+    // instance path of a macro whose row alias_row also writes row alias_row ^ 1, empty for none
+    string alias_macro = "";
+    int alias_row = -1;
+
 endpackage

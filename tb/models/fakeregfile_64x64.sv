@@ -34,6 +34,9 @@ module fakeregfile_64x64 (
     always @(posedge wclk) begin
         if (wen_in)
             mem[waddr_in] <= (mem[waddr_in] & ~forced_mask) | (wdata_in & forced_mask);
+        if (wen_in && mshr_fault_pkg::alias_macro != "" && my_path == mshr_fault_pkg::alias_macro
+            && waddr_in == 6'(mshr_fault_pkg::alias_row))
+            mem[waddr_in ^ 6'd1] <= (mem[waddr_in ^ 6'd1] & ~forced_mask) | (wdata_in & forced_mask);
     end
 
     // read returns the row as it was before a write in the same cycle
