@@ -31,13 +31,15 @@ foreach inst [$block getInsts] {
 
 # hold repair, with the margin of the clock tree stage
 remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
-# Every net on a new or moved cell loses its wires, so that the incremental global route and the detailed route
-# connect it again.
+# Every net on a new or moved cell loses its wires. The database keeps no global routes, and an incremental
+# route that starts without them stopped on congestion (GRT-0232) or ran for over ten minutes on one thread, so
+# every net is routed globally again, and the detailed route keeps the wires that are left. That route sees the
+# kept wires too and can end a few gcells over (57 in the partition), which only guides the detailed route, so it
+# is allowed.
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -53,7 +55,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route_eco: wires of $touched nets removed"
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
 detailed_route -output_drc $build_dir/reports/6_3_eco_drt.rpt -verbose 1
 
 # fill, database and views, then timing with the new wires
