@@ -120,4 +120,35 @@ Its global route with a quarter of every layer kept spare still did not converge
      - kept
      - 0, 13.0% of tracks used
 
-Not run: a second floorplan of the partition. The top in this pass was placed with the partition's abstract and timing views from its clock tree database, since the partition's routed views came later.
+On the partition's routed views
+-------------------------------
+
+The runs above used the partition's views from its clock tree database. The views from its routed database give clock tree paths about 72 ps shorter (run record 06), so the partitions' registers had been taken as later than they are, and the top's hold repair had not seen the paths out of them. The top was placed again on the routed views, from the floorplan on, and its tree then needed no delay in front of ungated leaves and 2,207 hold buffers for 1,047 endpoints.
+
+::
+
+    cts: registers of the top at 410.1 ps, of the partitions about 415.0 ps
+    [INFO RSZ-0046] Found 1047 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2207 hold buffers.
+    6_cts: WNS 3.1 ps, TNS 0.0 ps, hold WNS 3.3 ps, 27795 cells, SLVT 14.7%, utilization 68.5%
+
+The global-route stage with a quarter of M2 and M3 and a tenth of M4 to M7 kept converged after five extra iterations, and then stopped in the incremental route after its timing repair, one track over in one gcell at the band's centre:
+
+::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+    violation type: Horizontal congestion
+        comment: capacity:25 usage:26 overflow:1
+        bbox = (252.5100, 186.3900) - (253.0800, 186.9600) on Layer -
+
+With a fifth of M2 and M3 and a twentieth of M4 to M7 kept, the stage completed with no overflow:
+
+::
+
+    6_1_grt_before_repair: WNS -8.9 ps, TNS -54.6 ps, hold WNS -31.7 ps, 27795 cells
+    6_1_grt: WNS 19.8 ps, TNS 0.0 ps, hold WNS -31.7 ps, 27814 cells, SLVT 14.7%, utilization 68.5%
+
+The hold misses at global route are left to the routed timing round after the final stage, which repairs them on extracted parasitics.
+
+Not run: a second floorplan of the partition.

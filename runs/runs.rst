@@ -127,3 +127,102 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 04_back_end_first_pass
+   * - band 88 rows, column 30 um, density 0.4
+     - ``crumhorn_mshr``
+     - global route at placement
+     - +75.1
+     - 0
+     - +11.7
+     - 9,820
+     -
+     - 24,600
+     -
+     - 05_top_band_and_clock
+   * - band 150 rows, column 60 um
+     - ``crumhorn_mshr``
+     - global route at placement
+     - +40.7
+     - 0
+     - +11.9
+     - 0
+     -
+     - 24,223
+     -
+     - 05_top_band_and_clock
+   * - tree with insertion delays, chains by clock leaf, clock tree views
+     - ``crumhorn_mshr``
+     - clock tree
+     - -0.8
+     - -0.8
+     - +1.8
+     -
+     -
+     - 29,748
+     -
+     - 05_top_band_and_clock
+   * - same, a quarter and a tenth kept
+     - ``crumhorn_mshr``
+     - global route, stopped
+     -
+     -
+     -
+     - not converged in the incremental route
+     -
+     -
+     -
+     - 05_top_band_and_clock
+   * - detailed route from the first pass
+     - ``mshr_bank``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0 markers after pass 7
+     -
+     -
+     - 06_partition_routed
+   * - final with fillers of every flavour
+     - ``mshr_bank``
+     - final, extracted
+     - +52.1
+     - 0
+     - +1.5
+     -
+     -
+     - 30,809
+     - 59.2%
+     - 06_partition_routed
+   * - first sign-off run
+     - ``mshr_bank``
+     - sign-off, FAIL on mutants, gatesim and record
+     - +52.1
+     - 0
+     - +2.0 (FF)
+     -
+     - 0
+     - 30,809
+     - 59.2%
+     - 06_partition_routed
+   * - placed again on the routed partition views
+     - ``crumhorn_mshr``
+     - clock tree
+     - +3.1
+     - 0
+     - +3.3
+     -
+     -
+     - 27,795
+     -
+     - 05_top_band_and_clock
+   * - a fifth and a twentieth kept
+     - ``crumhorn_mshr``
+     - global route
+     - +19.8
+     - 0
+     - -31.7
+     - 0
+     -
+     - 27,814
+     -
+     - 05_top_band_and_clock
