@@ -302,7 +302,10 @@ The die is one row of eight partitions along the south edge, each above its own 
      - 476.5 by 221.1 um, 2.15 to 1
      - a 4 um west margin, eight partitions and seven channels (412.4 um) and the east column, by the strip, the partitions and the band
 
-The outline is fixed at RTL freeze from the measured partition area at 54% utilization.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the revision that carries this section. The partition's outline, 48.006 by 174.96 um, was set from its measured placed area of 4,540 um2 (cells and the two macros) at 54.4% of its core. After the clock tree, hold repair and routing its 30,809 cells and two macros fill 59.2% of the core in the sign-off run. The die that follows is 476.5 by 221.1 um, 2.15 to 1. An RTL change after freeze needs a reason from a run report, a review or a failing test, and the run record that gives it.
 
 The two macros of a partition stand one above the other, flush with its east edge at mid-height, with their pins facing west to the logic and room in front of the pins for hold buffers. The request logic, dedicated file and filter lie near the south edge, and the channel registers near the north edge. All eight instances are placed at R0, so that their pin order matches the die's.
 

@@ -1,7 +1,7 @@
 # The project's own checks, on the latest placed or final database of each level. Neither target rebuilds a
 # database: a level that has none fails.
 OWN_CHECKS_DIR ?= $(BUILD_ROOT)/own_checks
-latest_database = $(lastword $(wildcard $(BUILD_ROOT)/$(1)/5_place.odb $(BUILD_ROOT)/$(1)/6_final.odb $(BUILD_ROOT)/$(1)/6_3_eco.odb))
+latest_database = $(lastword $(wildcard $(BUILD_ROOT)/$(1)/5_place.odb $(BUILD_ROOT)/$(1)/6_final.odb))
 OWN_CHECK_PARTITION ?= $(call latest_database,mshr_bank)
 OWN_CHECK_TOP ?= $(call latest_database,crumhorn_mshr)
 

@@ -19,7 +19,8 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_final.stamp
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
-# A timing round on the routed top, with extracted parasitics and the partition's routed views, then fill again.
+# A timing round on the routed top, with extracted parasitics, then fill again. It is not on the way to the GDS:
+# its detailed route on the partition went through every tile again in pass 0, as slowly as the first route.
 $(TOP_DIR)/6_3_eco.stamp: FORCE
 	$(call content_stamp,flow/lib/route_eco.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
 
@@ -30,17 +31,18 @@ $(TOP_DIR)/6_3_eco.def $(TOP_DIR)/6_3_eco.v: $(TOP_DIR)/6_3_eco.odb
 
 # Each partition instance takes the partition's routed layout in place of its abstract. The buffer macros inside
 # it have no layout in the kit and stay empty cells.
-$(TOP_DIR)/6_3_eco.gds: $(TOP_DIR)/6_3_eco.def $(BUILD_ROOT)/mshr_bank/6_final.gds flow/lib/gds.py
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(BUILD_ROOT)/mshr_bank/6_final.gds flow/lib/gds.py
 	$(PYTHON_EXE) flow/lib/gds.py $< $@ crumhorn_mshr 'fakeregfile_.*' \
 		$(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef $(BUILD_ROOT)/mshr_bank/6_final.gds \
 		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 
-$(TOP_DIR)/6_3_eco.png: $(TOP_DIR)/6_3_eco.odb flow/lib/route_image.tcl
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/lib/route_image.tcl
 	DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/route_image.tcl \
 		> $(TOP_DIR)/logs/route_image.log 2>&1 || { tail -20 $(TOP_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: crumhorn_mshr-grt crumhorn_mshr-route crumhorn_mshr-final crumhorn_mshr-gds
+.PHONY: crumhorn_mshr-grt crumhorn_mshr-route crumhorn_mshr-final crumhorn_mshr-gds crumhorn_mshr-route-eco
 crumhorn_mshr-grt: $(TOP_DIR)/6_1_grt.odb
 crumhorn_mshr-route: $(TOP_DIR)/6_2_drt.odb
-crumhorn_mshr-final: $(TOP_DIR)/6_3_eco.odb $(TOP_DIR)/6_3_eco.png
-crumhorn_mshr-gds: $(TOP_DIR)/6_3_eco.gds
+crumhorn_mshr-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
+crumhorn_mshr-gds: $(TOP_DIR)/6_final.gds
+crumhorn_mshr-route-eco: $(TOP_DIR)/6_3_eco.odb

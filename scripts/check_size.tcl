@@ -1,4 +1,4 @@
-# usage: PARTITION_DB=build/mshr_bank/6_final.odb TOP_DB=build/crumhorn_mshr/6_3_eco.odb openroad -exit -no_init scripts/check_size.tcl
+# usage: PARTITION_DB=build/mshr_bank/6_final.odb TOP_DB=build/crumhorn_mshr/6_final.odb openroad -exit -no_init scripts/check_size.tcl
 # Cells are counted as placed: every standard cell, buffers, clock tree and tie cells included, but neither tap,
 # filler nor decap cells, nor the macros and partitions themselves.
 

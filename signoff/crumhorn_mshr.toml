@@ -9,8 +9,8 @@ partition_views = "build/mshr_bank/views"
 
 [files]
 synth = "build/crumhorn_mshr/1_synth.v"
-odb = "build/crumhorn_mshr/6_3_eco.odb"
-gds = "build/crumhorn_mshr/6_3_eco.gds"
+odb = "build/crumhorn_mshr/6_final.odb"
+gds = "build/crumhorn_mshr/6_final.gds"
 
 # Static IR drop is fed as from the package bumps: each rail has a bump every 50 um in both directions, the rails
 # about half a pitch apart, and a 16 um bump meets about 14 um of the M9 strap beneath it. The points below are
