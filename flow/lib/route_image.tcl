@@ -11,7 +11,8 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# about 1,500 pixels on the longer side
-set resolution [expr {max($width, $height) / 1500.0}]
+# about 1,500 pixels on the longer side, or PIXELS
+set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1500}]
+set resolution [expr {max($width, $height) / double($pixels)}]
 save_image -resolution $resolution -area [list 0 0 $width $height] $::env(IMAGE)
 exit

@@ -2,9 +2,9 @@
 
 Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of one server core. Each L1 bank has its own partition (`mshr_bank`, instances `u_bank0` to `u_bank7`) with a dedicated file of outstanding lines, a counting Bloom filter over the lines it has displaced, and a 16-line fill-and-merge buffer in two 64x64 SRAM macros. The top (`crumhorn_mshr`) holds the 32-entry shared file, the bank arbiter, the L2 request and response channels, the configuration decoder and the BIST controller. It is built hierarchically in ASAP7 for 800 MHz at the SS corner.
 
-![placed top level](runs/crumhorn_mshr_place.png)
+![routed partition](runs/mshr_bank_route.png)
 
-**Status: not signed off.** The RTL, the bench and the flow through placement are complete at both levels, and the bench passes. The partition has been taken through clock tree and global route, and its detailed route has not converged yet. The top's global route does not converge. No `signoff` run past `--early` has been made on a layout, and RTL freeze has not been declared.
+**Status: not signed off.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS and run through `signoff` in every mode. The top has been placed, its clock tree built and its global route completed on the partition's routed views, and its detailed route is in progress. Open items are listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -13,27 +13,29 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload` |
 | Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared` |
 | BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist` |
-| BIST failures reported per macro | each macro alone | a stuck bit and a stuck byte enable each flag only their macro | bench `+test=bist` |
+| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist` |
 | Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering` |
-| Cells, partition (limit twice the plan) | 42,000 | 26,778 placed | runs/02_placement.rst |
-| Cells, top's own logic | 34,000 | 24,951 placed | runs/02_placement.rst |
-| Cells, all levels | plan 185,000 | 239,175 placed | runs/02_placement.rst |
-| Partition utilization | 54% | 54.4% at 48 by 175 um | runs/02_placement.rst |
-| SLVT share, each level | at most 28% | 15.7% partition, 15.7% top, placed | runs/02_placement.rst |
-| Setup and hold in every mode, flat, extracted | met | not run. On placement estimates at the clock tree, flat hold is -63.8 ps at SS and -76.9 ps at FF across a partition boundary | runs/04_back_end_first_pass.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition, 1,602 to 1,603 at the top, all 36 shift | runs/02_placement.rst, `scripts/scan_shift.sh` |
-| No BIST cell between macro read data and its first register | none | read data drives only register D pins | `scripts/check_macro_read.tcl` |
-| Static IR drop | 3% (2% top, 1% partition) | not run | |
-| Mutants caught | 85% of 30 | 70% (21 of 30), listed in `signoff/pending` | `signoff run --only mutants` |
+| Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | runs/06_partition_routed.rst |
+| Cells, top's own logic | 34,000 | 27,814 at global route | runs/05_top_band_and_clock.rst |
+| Cells, all levels | plan 185,000 | 274,286 (8 partitions routed, top at global route) | runs/06_partition_routed.rst, runs/05_top_band_and_clock.rst |
+| Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | runs/02_placement.rst, runs/06_partition_routed.rst |
+| Die | about 2.2 to 1 | 476.5 by 221.1 um, 2.15 to 1 | runs/05_top_band_and_clock.rst |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 14.7% top at global route | runs/06_partition_routed.rst, runs/05_top_band_and_clock.rst |
+| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | `signoff run signoff/mshr_bank.toml`, runs/06_partition_routed.rst |
+| Setup and hold in every mode, flat, extracted | met | not run on routed layouts | |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition, shifted on the routed partition; 1,604 to 1,605 at the top | `scripts/scan_shift.sh`, runs/05_top_band_and_clock.rst |
+| No BIST cell between macro read data and its first register | none | read data drives only register D pins, routed partition | `scripts/check_macro_read.tcl` |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%, top not run | runs/06_partition_routed.rst |
+| Lines and branches reached | 90% each | 100% and 100% at both levels | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top | `signoff run --only mutants` |
 
-Figures from the bench come from `signoff run signoff/crumhorn_mshr.toml --only lock,design,bench`. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
+Figures from the bench come from `signoff run` at the top. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty, or from `signoff run` where the run says so. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
 
 ## Open
 
-- The partition's detailed route, final database, GDS and routed views, and the full `signoff` run at both levels.
-- The top's global route, which does not converge around the shared file in the north band.
-- Flat hold across the partition boundary into the arbiter's gated input buffers, and the north budgets of `l2rd_valid` and `l2fill_data` at the west end.
-- Better tests for the nine mutant survivors (`signoff/pending`), coverage in CI and RTL freeze. The filter run catches a fault in a whole half of the Bloom filter, but the surviving filter mutants each touch one counter of 128.
+- The top's detailed route, final database, GDS and `signoff` run, and the flat timing across both levels on routed layouts.
+- Hold at the top: its global route reads -31.7 ps, and the routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route took as long as the first one.
+- The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
 ## Layout
 
@@ -53,7 +55,7 @@ Figures from the bench come from `signoff run signoff/crumhorn_mshr.toml --only 
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
-- Test command: `bash .ci/run`. It runs `signoff run --only lock,design,bench,mutants` at the top and `--only lock,design,bench` at the partition, the four-state reset check and its bad case, the partition's flow through placement with its floorplan and constraint checks, the top's synthesis, and `signoff run --early` at both levels. Mutants run at the top only, where the draw covers the partition's modules too.
-- `make mshr_bank-place`, `make crumhorn_mshr-place`: each level through placement, into `build/`. Later stages: `mshr_bank-cts`, `build/mshr_bank/6_final.odb`, and the top's rules in `flow/top.mk`.
+- Test command: `bash .ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the partition's flow through placement with its floorplan and constraint checks, the top's synthesis, and `signoff run --early` at both levels. Mutants run at the top only, where the draw covers the partition's modules too.
+- `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given).
 - `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, and their bad cases.
 - `make model`: the protocol model checks, outside CI.
