@@ -92,3 +92,9 @@ Sign-off
      - 100%, 100%
 
 The gate-level BIST run failed because the planted fault never reached the macro. The bench names a macro by its RTL path (``u_bank3.u_buf_hi.u_macro``), and in a netlist that instance is a flattened, escaped name, so the macro model matched no path and the BIST found nothing to report. The macro model now matches a target by its bank instance and wrapper name. The record check needs a run with ``--record``. The mutant survivors are listed in ``signoff/pending``.
+
+A second run with ``--record`` after the macro model's change passed 26 checks, gate-level simulation among them (22 of 22), and failed only mutants, again at 25 of 30 on the partition's own draw. Its figures are in ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF FAIL mshr_bank (not signed off): 26 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

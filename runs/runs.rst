@@ -226,3 +226,36 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 27,814
      -
      - 05_top_band_and_clock
+   * - sign-off with the macro model's path match, recorded
+     - ``mshr_bank``
+     - sign-off, FAIL on mutants only
+     - +52.1
+     - 0
+     - +2.0 (FF)
+     -
+     - 0
+     - 30,809
+     - 59.2%
+     - 06_partition_routed
+   * - detailed route on the routed partition views
+     - ``crumhorn_mshr``
+     - detailed route, stopped after pass 0
+     -
+     -
+     -
+     -
+     - 25,622
+     - 27,814
+     -
+     - 07_top_route_and_flat_timing
+   * - flat timing, top at global route
+     - both
+     - flat timing on estimates
+     - -34.1 (SS)
+     -
+     - -28.4 (FF)
+     -
+     -
+     -
+     -
+     - 07_top_route_and_flat_timing
