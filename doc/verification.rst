@@ -41,7 +41,7 @@ Checks
    * - configuration answers
      - only for an outstanding read, with its index, bits 33:32 zero and the expected value. An answer waits behind no more than eleven line reads from its packet
    * - ``req_ready``
-     - low in reset and the quiet period, high in the cycle before edge P + Q, low in a replay cycle, and low from the fifth cycle after a BIST start packet until the run ends. High in every other cycle unless a search, the store queue or the message queue can hold it
+     - low in reset and the quiet period, high in the cycle before edge P + Q, low in a replay cycle, and low from the fifth cycle after a BIST start packet until the run ends. High in every other cycle unless a search, the store queue or the message queue can hold it. The store queue is taken to hold it only within 12 cycles of a fill beat sent to the bank, because the queue writes a store in every cycle in which no fill beat takes the write port
    * - reset
      - ``req_resp_valid``, ``ld_valid``, ``fill_valid`` and ``l2_req_valid`` low from edge 3 after ``rst_n`` falls to the end of the quiet period. A miss presented before the quiet period ends is accepted at edge 259. A BIST start packet at edge 258 is ignored and a read at edge 259 is answered
    * - watchdog
@@ -66,7 +66,7 @@ Runs
      - Every bank displaces a line, once the lines of the reset's first misses have completed, so that no other message reaches the arbiter. A lone search from bank 3 is answered in seven cycles. All eight banks then search in one cycle, each with a load held behind its search, and the answers must follow the round robin from bank 4: bank 4 in 7 cycles, bank 5 in 8, and so on to bank 3 in 14. A load is then held behind a search while its own line's fourth beat arrives, at a different phase in each bank. The victims complete while stores and loads keep searching for them
      - R1, R3
    * - ``+test=filter``
-     - Each bank has four counters under test, two in each half, listed in the run. Only one pair of indices in sixteen occurs in a bank, because both indices fold the same line bits, so the pairs are chosen from those that occur. Bank 1 first displaces seven lines that share both counters of its first pair, which takes them to seven, and releases them. Every bank then displaces a line on its first pair, and two loads that pair one of its counters with one of the second pair must be decided in two cycles, because the second pair has been zero since reset. That line is released, and every bank displaces a line on its second pair. Two loads that pair one of its counters with one of the released first pair must be decided in two cycles, and so must a load to a fresh line that shares only the first filter index of the displaced line, and then one that shares only its second, because one counter alone never makes the filter positive. The unit is reset with these lines displaced, every bank again displaces a line on its first pair, and loads that pair it with the second pair's counters must be decided in two cycles
+     - Each bank has four counters under test, two in each half, listed in the run. Only one pair of indices in sixteen occurs in a bank, because both indices fold the same line bits, so the pairs are chosen from those that occur. Bank 1 first displaces seven lines that share both counters of its first pair, which takes them to seven, and releases them. Every bank then displaces a line on its first pair whose entry holds three loads with tags 127, 126 and 125, so that the upper tag bits of every subentry are set in the displacement message, and two loads that pair one of its counters with one of the second pair must be decided in two cycles, because the second pair has been zero since reset. That line is released, and every bank displaces a line on its second pair. Two loads that pair one of its counters with one of the released first pair must be decided in two cycles, and so must a load to a fresh line that shares only the first filter index of the displaced line, and then one that shares only its second, because one counter alone never makes the filter positive. The unit is reset with these lines displaced, every bank again displaces a line on its first pair, and loads that pair it with the second pair's counters must be decided in two cycles
      -
    * - ``+test=ordering``
      - Nine loads to one line, of which the ninth is replayed until the line is installed, with a store behind it. Loads and stores to a line every cycle while it drains. ``fill_dirty`` for a line with loads only and for a line with a store. Four misses in consecutive cycles to one line, the first allocating
@@ -181,6 +181,47 @@ Two mutants survive, and neither can change an output of ``crumhorn_mshr``:
 - The reset value of buffer line 0's beat count in ``u_bank6`` is 1 instead of 0. The count is cleared whenever the line is allocated, and no fill beat reaches a line that is not allocated, because a read is sent only for an allocated line and the top drops every beat whose id has no read outstanding.
 - The reset of place 1 of ``u_bank6``'s message queue is written to place 3. Place 1 becomes valid only through a push, which writes its operation. A stale operation that moves from place 1 to the head arrives with the head invalid, and the top takes a message only while ``sh_req_valid`` is high.
 
+The partition's own draw, ``signoff run signoff/mshr_bank.toml``, takes its 30 and 20 mutants in ``mshr_bank`` alone, and each is present in all eight banks of the bench. Its figures are these.
+
+.. list-table:: Partition mutants
+   :header-rows: 1
+
+   * - Run
+     - Output folder
+     - All modules (bar 26)
+     - Control logic (bar 14)
+   * - ``signoff run signoff/mshr_bank.toml``, before the steps below
+     - ``build/signoff/mshr_bank/mutants``
+     - 25 of 30
+     - 15 of 20
+   * - ``signoff run signoff/mshr_bank.toml --only bench,mutants -j 4 --out build/mut_bank``
+     - ``build/mut_bank/mutants``
+     - 29 of 30
+     - 15 of 20
+
+.. list-table:: Steps that catch the partition's mutants
+   :header-rows: 1
+
+   * - Step
+     - Run
+     - Mutant
+   * - ``req_ready`` stays high after a store is taken when no fill beat has been sent to the bank for 12 cycles
+     - ordering, and workload also fails on it
+     - bit 1 of the store queue count's reset value inverted, so that the queue reports two entries fewer free than it has
+   * - a displaced victim's loads with tags 125 to 127 return with their own tags
+     - filter
+     - bit 28 of the displacement message's subentries stuck at 0, which is tag bit 5 of the second subentry
+   * - a released counter reads zero, with low counter 23 in bank 6 and high counter 80 in bank 2
+     - filter
+     - low counter 23 stepping down from 1 to 4, and high counter 80 never stepping up
+
+The mutants check of that run still fails, only because the list of pending misses holds a row for the all-modules bar, which is now met. One mutant of the 30 and five of the 20 survive:
+
+- ``ld_data`` bit 35 is cleared in the cycles after a load return instead of holding. The interface document defines ``ld_data`` only with ``ld_valid``, so the bench does not check it in other cycles.
+- ``answer_space`` in the request pipeline stuck at 1, and ``drain_message_allowed`` stuck at 1. Both keep a shared-file answer or a drain message from overrunning the message queue. Since both survive every run, no run fills the queue that far at those moments.
+- In the drain, the load search picks the highest waiting load instead of the lowest. The order of load returns is free, so no check can see it.
+- A place of the message queue loads its address under the inverse of its push select, and line 0 is never seen ready in the drain's claim search. Neither was analysed beyond this run.
+
 What is not checked
 -------------------
 
@@ -191,4 +232,5 @@ What is not checked
 - Scan shift and ``test_mode``, which are held low in every run.
 - Which BIST element finds a fault. The stuck-on byte enable can only be found by the byte-mask test and the row alias only by March C-, but the flag does not show which element set it.
 - Bloom filter counters other than the four in each bank that the filter run drives. A fault in one of the other 252 counters of a bank shows only when traffic happens to displace a line on it.
+- ``ld_data`` in cycles without a load return, which the interface document leaves open.
 - Fill beats in the first cycles after ``rst_n`` falls or rises, and within eight cycles of the end of the quiet period, which the L2 model does not send so that the dropped-beat count is exact.

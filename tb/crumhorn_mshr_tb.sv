@@ -233,10 +233,10 @@ module crumhorn_mshr_tb;
     endtask
 
     // stimulus helpers
-    function automatic miss load(int k, logic [33:0] line, int offset, int size);
+    function automatic miss load(int k, logic [33:0] line, int offset, int size, int tag = -1);
         miss m;
         m = model.make_miss(k, {line, 6'(offset)}, 1'b0, 2'(size), 64'd0);
-        if (!model.issue(m))
+        if (!model.issue(m, tag))
             model.error(k, "no free load tag");
         return m;
     endfunction
@@ -391,7 +391,7 @@ module crumhorn_mshr_tb;
     endfunction
 
     // a bank with its dedicated file full of lines that cannot be victims, except one, and one more line that displaces it
-    function automatic void start_displacement(int k, int victim_low = -1, int victim_high = -1);
+    function automatic void start_displacement(int k, int victim_low = -1, int victim_high = -1, bit victim_loads = 0);
         for (int i = 0; i <= DISPLACING; i++)
             setup_lines[k][i] = model.fresh_line(k);
         if (victim_low >= 0)
@@ -403,6 +403,13 @@ module crumhorn_mshr_tb;
         end
         set_policy(setup_lines[k][VICTIM], 1'b1, 1'b0, 4, 30, 1'b0);
         void'(store(k, setup_lines[k][VICTIM], 16, 3));
+
+        // The victim's loads take the highest tags, so that the upper tag bits of all three subentries are set
+        // in the displacement message. The bank hands out the lowest free tag otherwise.
+        if (victim_loads)
+            for (int j = 0; j < 3; j++)
+                void'(load(k, setup_lines[k][VICTIM], 24 + 8 * j, 3, 127 - j));
+
         set_policy(setup_lines[k][DISPLACING], 1'b0, 1'b1, 4, 30, 1'b0);
         setup_displacing[k] = load(k, setup_lines[k][DISPLACING], 40, 3);
     endfunction
@@ -672,10 +679,10 @@ module crumhorn_mshr_tb;
     // one pair of indices in sixteen occurs in a bank, because both indices fold the same line bits, so each bank's
     // four pairs are chosen from those that occur.
     task automatic run_filter();
-        int count_low[BANKS] = '{9, 57, 28, 83, 100, 6, 71, 114};
-        int count_high[BANKS] = '{29, 23, 79, 48, 67, 111, 113, 45};
-        int reset_low[BANKS] = '{65, 9, 84, 27, 52, 126, 15, 66};
-        int reset_high[BANKS] = '{30, 30, 64, 63, 64, 96, 123, 46};
+        int count_low[BANKS] = '{9, 57, 5, 83, 100, 6, 23, 114};
+        int count_high[BANKS] = '{29, 23, 80, 48, 67, 111, 113, 45};
+        int reset_low[BANKS] = '{65, 9, 29, 27, 52, 126, 15, 66};
+        int reset_high[BANKS] = '{30, 30, 83, 63, 64, 96, 123, 46};
         miss probe;
 
         // one bank counts to seven while no other bank holds shared entries
@@ -684,7 +691,7 @@ module crumhorn_mshr_tb;
 
         // one displacement and release in every bank, the second pair's counters being zero since the reset
         for (int k = 0; k < BANKS; k++)
-            start_displacement(k, count_low[k], count_high[k]);
+            start_displacement(k, count_low[k], count_high[k], 1'b1);
         wait_displaced(3000);
         for (int k = 0; k < BANKS; k++)
             finish_displacement(k, 1'b0);

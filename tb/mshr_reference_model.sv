@@ -442,12 +442,12 @@ package mshr_reference_pkg;
             return m;
         endfunction
 
-        function bit issue(miss m);
+        function bit issue(miss m, int chosen_tag = -1);
             bank_state b;
             int tag;
             b = banks[m.bank];
             if (!m.store) begin
-                tag = b.free_tag();
+                tag = chosen_tag >= 0 && b.tag_owner[chosen_tag] == null ? chosen_tag : b.free_tag();
                 if (tag < 0)
                     return 0;
                 m.tag = 7'(tag);
@@ -878,8 +878,8 @@ package mshr_reference_pkg;
             foreach (b.pending[i])
                 if (b.pending[i].may_search)
                     return;
-            if (now < b.last_store_accept + 8)
-                return;
+            // the store queue writes a store in every cycle that no fill beat takes the port, so it can fill up only
+            // behind fill beats
             if (now < b.last_store_accept + 200 && now < b.last_beat_sent + 12)
                 return;
             error(b.index, "req_ready low with no search, store queue, replay, reset or test to hold it");
