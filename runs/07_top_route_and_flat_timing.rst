@@ -52,7 +52,13 @@ Flat timing
      - +370.5 ps
      - -13.2 ps
      - 408
+   * - shift, FF
+     - +8,910 ps
+     - -1.6 ps
+     - +9,135 ps
+     - +2.6 ps
+     - 830
 
-The worst hold across a boundary at FF runs from the top's ``sh_rsp_addr[15]`` into ``u_bank7/filter_release_addr[15]``. The budget lines count partition ports whose paths use more time outside the partition than the partition's constraints allow. Every bank's request inputs use 650 to 690 ps at SS against 540 ps, since the top's hold buffers on the bank inputs add to the port buffer and strip, and the scan ports of ``u_bank0`` use up to 747 ps against 600 ps. The partitions' own paths from these ports still meet setup by 189.8 ps or more.
+The summary lines of each session, with each partition's register arrival and worst port, are kept in ``runs/flat_timing/``. The worst hold across a boundary at FF runs from the top's ``sh_rsp_addr[15]`` into ``u_bank7/filter_release_addr[15]``. The budget lines count partition ports whose paths use more time outside the partition than the partition's constraints allow. Every bank's request inputs use 650 to 690 ps at SS against 540 ps, since the top's hold buffers on the bank inputs add to the port buffer and strip, and the scan ports of ``u_bank0`` use up to 747 ps against 600 ps. The partitions' own paths from these ports still meet setup by 189.8 ps or more.
 
 Not run: the top's final database, GDS, views and ``signoff`` run, and flat timing on the top's extracted layout.
