@@ -152,7 +152,7 @@ Coverage is taken over all runs together by ``signoff run signoff/crumhorn_mshr.
 Mutants
 -------
 
-``signoff run signoff/crumhorn_mshr.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs every run on each. The bench catches 28 of the 30 (the bar is 26) and all 20 in control logic (the bar is 14).
+``signoff run signoff/crumhorn_mshr.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs every run on each. The bench catches 28 of the 30 (the bar is 26) and all 20 in control logic (the bar is 14). These figures were made again with the bench of the partition steps below, by ``signoff run signoff/crumhorn_mshr.toml --only mutants -j 4`` with its output in ``build/verif2/top_mutants/mutants``.
 
 .. list-table:: Directed steps and the mutants they were seen to fail on
    :header-rows: 1
