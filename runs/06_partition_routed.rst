@@ -98,3 +98,5 @@ A second run with ``--record`` after the macro model's change passed 26 checks, 
 ::
 
     SIGNOFF FAIL mshr_bank (not signed off): 26 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bench then gained steps for four of the five survivors (the verification document lists them), and ``signoff run signoff/mshr_bank.toml --only bench,mutants`` caught 29 of 30, and 15 of 20 in control logic, so the pending row was removed. A full run with that bench has not been made.
