@@ -20,6 +20,8 @@ The top's detailed route started from its global route on the partition's routed
 
 Going by the partition, whose next three passes took about three times its first, the top's route would have needed about six more hours, and it was stopped after its first pass. The markers lie on every layer from M2 to M6. The wire is 591,014 um long, of which M2 holds 127,000 um, M3 177,000, M4 153,000, M6 98,000 and M7 only 1,630. The banks' channels run east and west along the band on M2, M4 and M6, and the vertical M7 over the partitions is nearly unused. The global route kept only a fifth of M2 and M3 and a twentieth of M4 to M7 spare to converge (run record 05), so the detailed route starts from a band that is full on its horizontal layers. The next run has to give the band more horizontal room or move the long buses onto M6 over the partitions, and judge that at global route by the layers' use in the band, not only by overflow.
 
+A scratch run judged a taller band before the next full run. With 200 rows (54 um), 8 um channels (die 504.5 by 234.6 um, 2.15 to 1) and a quarter of M2 and M3 and 15% of M4 to M7 kept spare, the global route converged after four extra iterations with M2 to M4 at 17% and M6 at 10.5%, setup +7.0 ps and hold -114.6 ps. Its first detailed-route pass, on 8 threads, had 11,303 markers at 60% after 33 minutes, against 15,634 at 60% after about 50 minutes on 6 threads for the 150-row band. That is about a quarter fewer markers at a similar pace for each thread, not enough alone, and the run was stopped there. Hold at global route also needs its own repair before the detailed route.
+
 Flat timing
 -----------
 
