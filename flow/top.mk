@@ -11,8 +11,23 @@ $(TOP_DIR)/6_1_grt.stamp: FORCE
 $(TOP_DIR)/6_1_grt.odb: $(TOP_DIR)/6_cts.odb $(TOP_DIR)/6_1_grt.stamp
 	$(call run_openroad,crumhorn_mshr,grt)
 
-$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_DIR)/6_2_drt.stamp
-	$(call run_openroad,crumhorn_mshr,drt)
+# Hold is repaired on the global routes before the detailed route, which starts from that database.
+$(TOP_DIR)/6_1_hold.stamp: FORCE
+	$(call content_stamp,flow/lib/hold.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
+
+$(TOP_DIR)/6_1_hold.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_DIR)/6_1_hold.stamp
+	$(call run_openroad,crumhorn_mshr,hold)
+
+# The detailed route runs on a thread count of its own, pinned like every other stage's, since nothing else of
+# the flow runs beside it.
+TOP_ROUTE_THREADS ?= 12
+$(TOP_DIR)/6_2_drt.stamp: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_drt.stamp: FORCE
+	$(call content_stamp,flow/lib/droute.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
+
+$(TOP_DIR)/6_2_drt.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_drt.stamp
+	$(call run_openroad,crumhorn_mshr,droute)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_final.stamp
 	$(call run_openroad,crumhorn_mshr,final)
@@ -40,8 +55,9 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/lib/route_image.tcl
 	DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/route_image.tcl \
 		> $(TOP_DIR)/logs/route_image.log 2>&1 || { tail -20 $(TOP_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: crumhorn_mshr-grt crumhorn_mshr-route crumhorn_mshr-final crumhorn_mshr-gds crumhorn_mshr-route-eco
+.PHONY: crumhorn_mshr-grt crumhorn_mshr-hold crumhorn_mshr-route crumhorn_mshr-final crumhorn_mshr-gds crumhorn_mshr-route-eco
 crumhorn_mshr-grt: $(TOP_DIR)/6_1_grt.odb
+crumhorn_mshr-hold: $(TOP_DIR)/6_1_hold.odb
 crumhorn_mshr-route: $(TOP_DIR)/6_2_drt.odb
 crumhorn_mshr-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
 crumhorn_mshr-gds: $(TOP_DIR)/6_final.gds

@@ -4,10 +4,22 @@
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global routing capacity
-# M2 and M3 keep a fifth of their tracks for pin access, and M4 to M7 a twentieth. With a quarter kept on every
-# layer the global route after the tree did not converge at the band's centre and over the partitions' north
-# edges, where the banks' channels run to the shared file. With a quarter and a tenth it converged after five extra
-# iterations, and the incremental route after timing repair then stopped on one gcell at the band's centre, one
-# track over (GRT-0116).
-set_global_routing_layer_adjustment M2-M3 0.2
-set_global_routing_layer_adjustment M4-M7 0.05
+# M2 keeps 30% of its tracks for pin access and M3 a quarter, M4 a fifth, and M5 to M7 a tenth. On the 150-row
+# band, with a fifth of M2 and M3 and a twentieth of M4 to M7 kept, the global route converged, but the band's
+# centre then carried 881 routes on M2, 696 on M4 and 460 on M6, and the detailed route could not place them. On
+# the 200-row band, these settings moved about 80 of the centre's routes from M2 to M6 against a quarter and 15%
+# kept, and converged after two extra iterations. Keeping half of M2 and 40% of M4 in the band alone, to send
+# routes onto M6 over the partitions, had not converged after ten extra iterations of a minute each.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
+
+# hold repair on the global routes (flow/lib/hold.tcl), with the clock stage's margin
+set route_hold_margin 10
+
+# detailed route passes
+# The first pass on the 150-row band took two hours on six threads, and the partition's later passes each took
+# about as long as its first. The top's route is capped at three passes, so that it ends with a database, markers
+# and all, within the time of a run.
+set route_end_iter 3

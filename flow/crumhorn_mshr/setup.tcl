@@ -22,19 +22,23 @@ foreach corner $corners {
 # floorplan
 # The partition's size is read from its abstract at the floorplan. Partition origins step on a 0.108 um grid,
 # where sites (0.054) and M3 tracks (0.036) meet, so its pins lie on the top's tracks. Rows are whole: a row
-# under the die's edge, a 19-row strip for port buffers, the partitions, and a 150-row band to the north.
+# under the die's edge, a 19-row strip for port buffers, the partitions, and a 200-row band to the north.
 # With an 88-row band (24 um) and a 30 um east column, global routing overflowed by 9,820 gcell tracks on M2, M4
 # and M6 already at placement, where the channels of all eight banks meet at the centre of the band. The 150-row
-# band (40.5 um) and a 60 um column routed without overflow, on a die of 2.15 to 1.
+# band (40.5 um) and a 60 um column routed globally without overflow, but about 2,000 horizontal routes crossed
+# the band's centre, 90% of M2's tracks there, and the first detailed-route pass took two hours and left 25,622
+# markers. The 200-row band (54 um) and 8 um channels, on a die of 504.5 by 234.6 um (2.15 to 1), left a
+# quarter fewer markers at about 40% less time a pass.
+set partition_master mshr_bank
 set partition_master mshr_bank
 set placement_grid 0.108
-set channel_width 4.0
+set channel_width 8.0
 set west_margin 4.0
 set east_column 60.0
 set row_height 0.27
 set core_inset 0.27
 set south_strip_rows 19
-set north_band_rows 150
+set north_band_rows 200
 set macro_halo 0.0
 set min_row_width 14.0
 set pin_layer M3

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] flow.tcl]
+
+# Hold repair on the global routes, ahead of the detailed route. The database keeps no global routes that an
+# incremental route could start from, so the level is routed globally again with its own settings first.
+read_timing_views {SS FF}
+read_db $build_dir/6_1_grt.odb
+set ::clock_tree_built 1
+read_constraints
+source $setrc_tcl
+set_dont_use $dont_use_cells
+source $flow_dir/$design/route.tcl
+
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/6_1_hold_congestion.rpt
+estimate_parasitics -global_routing
+report_timing_summary 6_1_hold_before_repair
+
+# Hold is repaired at FF with the clock stage's margin while setup is kept at SS, then the new buffers are
+# legalized and their nets routed globally.
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_hold_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_timing_summary 6_1_hold
+write_stage 6_1_hold
