@@ -293,19 +293,19 @@ The die is one row of eight partitions along the south edge, each above its own 
      - 48.006 by 174.96 um, 889 sites by 648 rows of 0.27 um
      - the placed partition holds 26,778 cells and two macros of 234 um2 in about 4,540 um2, which is 54% of 8,400 um2. The plan's 42 by 150 um assumed 21,000 cells and gave 72%
    * - channels between partitions
-     - 4.05 um, routing only
+     - 8.05 um, routing only
      - rows under 14 um get no tap cell. Partition origins step on the 0.108 um grid where sites (0.054 um) and M3 tracks (0.036 um) meet
    * - south strip, north band, east column
-     - 19 rows (5.1 um), 150 rows (40.5 um) and 60 um
-     - the channels of all eight banks meet at the centre of the band. With 88 rows (24 um) and a 30 um column, global routing of the placed top overflowed there on M2, M4 and M6, and with 150 rows and 60 um it has no overflow
+     - 19 rows (5.1 um), 200 rows (54 um) and 60 um
+     - the channels of all eight banks meet at the centre of the band. With 88 rows (24 um) and a 30 um column, global routing of the placed top overflowed there on M2, M4 and M6. With 150 rows and 60 um it had no overflow, but about 2,000 horizontal routes crossed the band's centre, and the detailed route's first pass took two hours and left 25,622 markers
    * - die
-     - 476.5 by 221.1 um, 2.15 to 1
-     - a 4 um west margin, eight partitions and seven channels (412.4 um) and the east column, by the strip, the partitions and the band
+     - 504.5 by 234.6 um, 2.15 to 1
+     - a 4 um west margin, eight partitions and seven channels (444.4 um) and the east column, by the strip, the partitions and the band
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the revision that carries this section. The partition's outline, 48.006 by 174.96 um, was set from its measured placed area of 4,540 um2 (cells and the two macros) at 54.4% of its core. After the clock tree, hold repair and routing its 30,809 cells and two macros fill 59.2% of the core in the sign-off run. The die that follows is 476.5 by 221.1 um, 2.15 to 1. An RTL change after freeze needs a reason from a run report, a review or a failing test, and the run record that gives it.
+The RTL is frozen at the revision that carries this section. The partition's outline, 48.006 by 174.96 um, was set from its measured placed area of 4,540 um2 (cells and the two macros) at 54.4% of its core. After the clock tree, hold repair and routing its 30,809 cells and two macros fill 59.2% of the core in the sign-off run. The die that follows is 504.5 by 234.6 um, 2.15 to 1, with a 54 um band over the partitions for the top's logic and channels. An RTL change after freeze needs a reason from a run report, a review or a failing test, and the run record that gives it.
 
 The two macros of a partition stand one above the other, flush with its east edge at mid-height, with their pins facing west to the logic and room in front of the pins for hold buffers. The request logic, dedicated file and filter lie near the south edge, and the channel registers near the north edge. All eight instances are placed at R0, so that their pin order matches the die's.
 

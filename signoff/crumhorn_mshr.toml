@@ -14,7 +14,7 @@ gds = "build/crumhorn_mshr/6_final.gds"
 
 # Static IR drop is fed as from the package bumps: each rail has a bump every 50 um in both directions, the rails
 # about half a pitch apart, and a 16 um bump meets about 14 um of the M9 strap beneath it. The points below are
-# printed by scripts/bump_sources.py 476.496 221.13 for the die.
+# printed by scripts/bump_sources.py 504.468 234.63 for the die.
 [power]
 sources.VDD = [
     ["M9", 34.2, 27.47], ["M9", 34.2, 34.47], ["M9", 34.2, 41.47],
@@ -53,6 +53,10 @@ sources.VDD = [
     ["M9", 434.2, 77.47], ["M9", 434.2, 84.47], ["M9", 434.2, 91.47],
     ["M9", 434.2, 127.47], ["M9", 434.2, 134.47], ["M9", 434.2, 141.47],
     ["M9", 434.2, 177.47], ["M9", 434.2, 184.47], ["M9", 434.2, 191.47],
+    ["M9", 484.2, 27.47], ["M9", 484.2, 34.47], ["M9", 484.2, 41.47],
+    ["M9", 484.2, 77.47], ["M9", 484.2, 84.47], ["M9", 484.2, 91.47],
+    ["M9", 484.2, 127.47], ["M9", 484.2, 134.47], ["M9", 484.2, 141.47],
+    ["M9", 484.2, 177.47], ["M9", 484.2, 184.47], ["M9", 484.2, 191.47],
 ]
 sources.VSS = [
     ["M9", 6.0, 2.47], ["M9", 6.0, 9.47], ["M9", 6.0, 16.47],
@@ -107,7 +111,6 @@ sources.VSS = [
     ["M9", 456.0, 202.47], ["M9", 456.0, 209.47], ["M9", 456.0, 216.47],
 ]
 
-# the kit's model of this macro has other ports
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/mshr_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]

@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment M5-M7 0.1
 set route_hold_margin 10
 
 # detailed route passes
-# The first pass on the 150-row band took two hours on six threads, and the partition's later passes each took
-# about as long as its first. The top's route is capped at three passes, so that it ends with a database, markers
-# and all, within the time of a run.
-set route_end_iter 3
+# The first pass on the 150-row band took two hours on six threads. On the partition, the first three passes took
+# four fifths of the route's time and the five after them the rest. The top's route is capped at ten passes, so
+# that it ends with a database, markers and all, within the time of a run.
+set route_end_iter 10
