@@ -259,3 +259,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 07_top_route_and_flat_timing
+   * - full sign-off of the routed partition, every mode
+     - ``mshr_bank``
+     - ``signoff run``, SIGNOFF PASS
+     - +52.1
+     - 0
+     - +2.0 (FF)
+     -
+     - 0
+     - 30,809
+     - 59.2%
+     - signoff/mshr_bank.txt

@@ -4,7 +4,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed partition](runs/mshr_bank_route.png)
 
-**Status: not signed off.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS and run through `signoff` in every mode. Its full run passed every check but mutants, and a later `--only bench,mutants` run with the bench's new steps catches 29 of 30, over the bar. The top has been placed, its clock tree built and its global route completed on the partition's routed views, but its detailed route did not converge in the time it had (25,622 markers after a first pass of two hours), so the top has no GDS and no `signoff` run yet. Open items are listed below.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top is being routed on a 200-row band (runs/08_top_band_layers_and_route.rst); it has no GDS and no `signoff` run yet. Open items are listed below.
 
 ## Targets
 
@@ -21,13 +21,13 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | runs/02_placement.rst, runs/06_partition_routed.rst |
 | Die | about 2.2 to 1 | 476.5 by 221.1 um, 2.15 to 1 | runs/05_top_band_and_clock.rst |
 | SLVT share, each level | at most 28% | 11.5% partition routed, 14.7% top at global route | runs/06_partition_routed.rst, runs/05_top_band_and_clock.rst |
-| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | `signoff run signoff/mshr_bank.toml`, runs/06_partition_routed.rst |
+| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 8516659, runs/signoff/mshr_bank.txt |
 | Setup and hold in every mode, flat, extracted | met | on the top's global-route estimate: setup -34.1 ps at SS, hold -28.4 ps at FF, -13.2 ps across a boundary. Not run on the top's extracted layout | runs/07_top_route_and_flat_timing.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition, shifted on the routed partition; 1,604 to 1,605 at the top | `scripts/scan_shift.sh`, runs/05_top_band_and_clock.rst |
 | No BIST cell between macro read data and its first register | none | read data drives only register D pins, routed partition | `scripts/check_macro_read.tcl` |
 | Static IR drop | 3% (2% top, 1% partition) | partition 0.66%, top not run | runs/06_partition_routed.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | `signoff run --only mutants` at each level, doc/verification.rst |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | `signoff run --only mutants` at the top, the full partition run at commit 8516659, doc/verification.rst |
 
 Figures from the bench come from `signoff run` at the top. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty, or from `signoff run` where the run says so. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
 
@@ -36,7 +36,6 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 - The top's detailed route, final database, GDS and `signoff` run. Its first pass left 25,622 markers on M2 to M6 after two hours, with the band's horizontal layers nearly full and the vertical M7 over the partitions unused (runs/07_top_route_and_flat_timing.rst). The band needs more horizontal room, or the long buses need to run on M6 over the partitions.
 - Flat timing on extracted layouts of both levels. On the top's global-route estimate it misses setup by 34.1 ps at SS and hold by 28.4 ps at FF, and the bank request inputs use 650 to 690 ps outside their partition against the 540 ps budget.
 - Hold at the top: the routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route on the partition went through every tile again as slowly as the first route. Hold repair after global routing is the cheaper place for it.
-- A full `signoff run` of the partition with the current bench, which would give one verdict for all its checks. The mutants were judged again alone.
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
 ## Layout
