@@ -15,14 +15,14 @@ The top's first detailed route (run record 07) left 25,622 markers after a first
      - M6
      - Where
    * - 150 rows, M2 and M3 0.2, M4 to M7 0.05 kept
-     - 881 of about 1,040 tracks
+     - 881 of 1,050 tracks, 900 clear of the rails
      - 696 of 843
-     - 460 of 632
+     - 460 of 632, about 555 clear of the straps
      - x = 250 um, the centre
    * - 200 rows, M2 and M3 0.25, M4 to M7 0.15
-     - 1,033 of about 1,385
+     - 1,033 of 1,400, 1,200 clear
      - 736 of 1,125
-     - 421 of 843
+     - 421 of 843, about 740 clear
      - x = 270 um
    * - 200 rows, M2 0.3, M3 0.25, M4 0.2, M5 to M7 0.1
      - 959
@@ -30,9 +30,11 @@ The top's first detailed route (run record 07) left 25,622 markers after a first
      - 509
      - x = 260 to 270 um
 
-About 2,000 routes cross the band at its centre: the eight banks' channels to the arbiter and the shared file, the shared file's answers back to every bank, and the L2 fill data to every bank from the east column. On the 150-row band they took 90% of M2's tracks there, where the cells' pins also need M2, and over the partitions M6 carried almost nothing (1,013 um of guides). The over-all figures of the congestion report (M2 at 20.8%) do not show this.
+About 2,000 guides of the three horizontal layers cross the band at its centre (a net counts once on each layer that it uses there). On the 150-row band they took 98% of M2's tracks clear of the rails there, where the cells' pins also need M2, and over the partitions M6 carried almost nothing (1,013 um of guides). The over-all figures of the congestion report (M2 at 20.8%) do not show this.
 
 The nets behind those routes were named from the guides of the 200-row band's probe (the last row above): 1,526 nets cross x = 265 um in the band on M2, M4 or M6. Of the 1,204 found again by name in its clock-tree database, 313 reach a register of the shared file, 669 join only other cells of the top's flat logic, mostly answer multiplexers (OAI22, OA222, OA211 and OR4 cells), 194 reach a partition pin, 20 are clock nets and 8 reach a die port. So the centre is crowded less by the banks' channels than by the shared file and its multiplexers, which the placement density of 0.4 spreads along the band.
+
+A scratch run with the placement density at 0.6 instead of 0.4, on the 200-row band with the committed route settings, packed the top's logic towards the centre and made it worse: 1,060 routes on M2, 785 on M4 and 596 on M6 at the most crowded point, against 959, 694 and 509, and five extra iterations of global routing. Another, with a 250-row band (67.5 um) and a 90 um east column (die 534.5 by 248.1 um, 2.15 to 1), left the counts about the same, 1,089 on M2, 752 on M4 and 453 on M6, since the logic spread over the taller band too; against the tracks clear of rails and straps that is 73%, 53% and 49%, against 80%, 62% and 69% on the 200-row band.
 
 Two ways to move routes onto M6 over the partitions were tried in scratch global routes, and neither finished:
 
@@ -69,4 +71,20 @@ It added 698 buffers. The setup figure of -7.9 ps is one endpoint, against +13.1
 Detailed route
 --------------
 
-The detailed route (``flow/lib/droute.tcl``) reads the hold stage's database and runs on 12 threads, capped at ten passes by the top's route settings.
+The detailed route (``flow/lib/droute.tcl``) reads the hold stage's database and runs on 12 threads. A first run, capped at ten passes, ended its first pass after 72 minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 17822.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    359      0    352      0    124      0     24      0
+    EOL                  0    517      0    248      0    228      0     44      0     11      0      4
+    Metal Spacing      233    413      0   1755      0   1188      0    300      0    194      0     12
+    Recheck              7   1325      0    847      0    415      0    172      0     82      0      3
+    Short                0   1470     91    688     13    868     49    225     28    361      7      9
+    eolKeepOut           0   2733      0    878      0   1269      0    219      0     45      0     12
+    [INFO DRT-0267] cpu time = 09:15:51, elapsed time = 01:12:32, memory = 14681.85 (MB), peak = 17059.14 (MB)
+    Total wire length = 603843 um.
+
+That is 30% fewer markers than the 150-row band's 25,622 and 14% less processor time (9 h 16 min against 10 h 47 min). The pass ran fast over the partitions and slowly over the band's centre: 30% of the tiles in 5.6 minutes, the next 40% in 32 minutes. Going by the partition, whose next two passes each took about as long as its first, the route would have needed about three more hours before its short last passes, and that run was stopped in its second pass. The route was then run again with ``-droute_end_iter 1``, meant as the first pass only, so that the top would reach its GDS and every sign-off check with these markers. Its first pass repeated the first run's exactly (17,822 markers, the same counts at every tenth of the tiles), since the thread count is fixed. The option counts from pass 0 and runs the pass that it names, so the run went on into a second pass, and the route script's comment was corrected. The second pass went slower than the first over the band's centre: 30% of the tiles in 32 minutes, with 14,065 markers left at that point.
+
