@@ -270,3 +270,47 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 30,809
      - 59.2%
      - signoff/mshr_bank.txt
+   * - global route, 200-row band, M2 30% kept
+     - ``crumhorn_mshr``
+     - global route
+     - +13.1
+     - 0
+     - -107.7
+     - 0
+     -
+     - 28,512
+     - 61.1%
+     - 08_top_band_layers_and_route
+   * - hold repair on the global routes
+     - ``crumhorn_mshr``
+     - global route, hold repaired
+     - -7.9
+     - -7.9
+     - +5.9
+     - 0
+     -
+     - 29,210
+     - 61.1%
+     - 08_top_band_layers_and_route
+   * - detailed route, 200-row band, 12 threads
+     - ``crumhorn_mshr``
+     - detailed route, first pass
+     -
+     -
+     -
+     -
+     - 17,822
+     - 29,210
+     -
+     - 08_top_band_layers_and_route
+   * - scratch global routes: band-only adjustments, density 0.6, 250-row band
+     - ``crumhorn_mshr``
+     - global route
+     -
+     -
+     -
+     - band-only: unfinished after 10 to 29 extra iterations; 0.6 and 250 rows: 0
+     -
+     -
+     -
+     - 08_top_band_layers_and_route

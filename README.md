@@ -4,7 +4,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed partition](runs/mshr_bank_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top is being routed on a 200-row band (runs/08_top_band_layers_and_route.rst); it has no GDS and no `signoff` run yet. Open items are listed below.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top now stands on a 200-row band with hold repaired on its global routes; its detailed route's first pass took 72 minutes on 12 threads and left 17,822 markers, crowded at the band's centre mostly by the top's own logic rather than the banks' channels (runs/08_top_band_layers_and_route.rst). The top has no GDS and no `signoff` run yet. Open items are listed below.
 
 ## Targets
 
@@ -16,11 +16,11 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist` |
 | Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering` |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | runs/06_partition_routed.rst |
-| Cells, top's own logic | 34,000 | 27,814 at global route | runs/05_top_band_and_clock.rst |
-| Cells, all levels | plan 185,000 | 274,286 (8 partitions routed, top at global route) | runs/06_partition_routed.rst, runs/05_top_band_and_clock.rst |
+| Cells, top's own logic | 34,000 | 29,210 after hold repair on the global routes, 200-row band | runs/08_top_band_layers_and_route.rst |
+| Cells, all levels | plan 185,000 | 275,682 (8 partitions of 30,809 routed, top's 29,210 after hold repair) | runs/06_partition_routed.rst, runs/08_top_band_layers_and_route.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | runs/02_placement.rst, runs/06_partition_routed.rst |
-| Die | about 2.2 to 1 | 476.5 by 221.1 um, 2.15 to 1 | runs/05_top_band_and_clock.rst |
-| SLVT share, each level | at most 28% | 11.5% partition routed, 14.7% top at global route | runs/06_partition_routed.rst, runs/05_top_band_and_clock.rst |
+| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 | runs/08_top_band_layers_and_route.rst |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 14.0% top after hold repair | runs/06_partition_routed.rst, runs/08_top_band_layers_and_route.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 8516659, runs/signoff/mshr_bank.txt |
 | Setup and hold in every mode, flat, extracted | met | on the top's global-route estimate: setup -34.1 ps at SS, hold -28.4 ps at FF, -13.2 ps across a boundary. Not run on the top's extracted layout | runs/07_top_route_and_flat_timing.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition, shifted on the routed partition; 1,604 to 1,605 at the top | `scripts/scan_shift.sh`, runs/05_top_band_and_clock.rst |
@@ -33,9 +33,10 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- The top's detailed route, final database, GDS and `signoff` run. Its first pass left 25,622 markers on M2 to M6 after two hours, with the band's horizontal layers nearly full and the vertical M7 over the partitions unused (runs/07_top_route_and_flat_timing.rst). The band needs more horizontal room, or the long buses need to run on M6 over the partitions.
+- The top's detailed route, final database, GDS and `signoff` run. On the 200-row band the first pass left 17,822 markers after 72 minutes on 12 threads, against 25,622 after two hours on 6 threads on the 150-row band, and the second pass went slower still over the band's centre (runs/08_top_band_layers_and_route.rst). About 2,000 horizontal guides cross the band's centre; of the nets behind them, four fifths join only the top's own logic (a quarter of them reach the shared file's registers, most of the rest are AND-OR and OR cells of the kind that build its answer multiplexers), which the placement spreads along the band, and a sixth reach partition pins. A denser placement (0.6) and a taller band (250 rows) did not thin the centre at global route. The next floorplan has to keep the shared file's wiring out of the band's centre, or give it a region of its own, and be judged at global route by the crossing count before any detailed route.
+- Hold at the top's global route: the top's register tree is eleven buffers deep and clocks its west-end registers about 60 ps after the partitions' registers at FF, so 698 hold buffers were needed there (-101.7 ps before repair).
 - Flat timing on extracted layouts of both levels. On the top's global-route estimate it misses setup by 34.1 ps at SS and hold by 28.4 ps at FF, and the bank request inputs use 650 to 690 ps outside their partition against the 540 ps budget.
-- Hold at the top: the routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route on the partition went through every tile again as slowly as the first route. Hold repair after global routing is the cheaper place for it.
+- The routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route on the partition went through every tile again as slowly as the first route. Hold is now repaired on the top's global routes (`flow/lib/hold.tcl`).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
 ## Layout
