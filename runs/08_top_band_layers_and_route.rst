@@ -86,5 +86,5 @@ The detailed route (``flow/lib/droute.tcl``) reads the hold stage's database and
     [INFO DRT-0267] cpu time = 09:15:51, elapsed time = 01:12:32, memory = 14681.85 (MB), peak = 17059.14 (MB)
     Total wire length = 603843 um.
 
-That is 30% fewer markers than the 150-row band's 25,622 and 14% less processor time (9 h 16 min against 10 h 47 min). The pass ran fast over the partitions and slowly over the band's centre: 30% of the tiles in 5.6 minutes, the next 40% in 32 minutes. Going by the partition, whose next two passes each took about as long as its first, the route would have needed about three more hours before its short last passes, and that run was stopped in its second pass. The route was then run again with ``-droute_end_iter 1``, meant as the first pass only, so that the top would reach its GDS and every sign-off check with these markers. Its first pass repeated the first run's exactly (17,822 markers, the same counts at every tenth of the tiles), since the thread count is fixed. The option counts from pass 0 and runs the pass that it names, so the run went on into a second pass, and the route script's comment was corrected. The second pass went slower than the first over the band's centre: 30% of the tiles in 32 minutes, with 14,065 markers left at that point.
+That is 30% fewer markers than the 150-row band's 25,622 and 14% less processor time (9 h 16 min against 10 h 47 min). The pass ran fast over the partitions and slowly over the band's centre: 30% of the tiles in 5.6 minutes, the next 40% in 32 minutes. Going by the partition, whose next two passes each took about as long as its first, the route would have needed about three more hours before its short last passes, and that run was stopped in its second pass. The route was then run again with ``-droute_end_iter 1``, meant as the first pass only, so that the top would reach its GDS and every sign-off check with these markers. Its first pass repeated the first run's exactly (17,822 markers, the same counts at every tenth of the tiles), since the thread count is fixed. The option counts from pass 0 and runs the pass that it names, so the run went on into a second pass, and the route script's comment was corrected. The second pass went slower than the first over the band's centre: 30% of the tiles in 32 minutes, with 14,065 markers left at that point. At that pace it would have ended after the time left in the run, so it was stopped, and the route was run a third time with ``-droute_end_iter 0``, the first pass alone. Since ``flow/crumhorn_mshr/route.tcl`` had changed in its comments only, this route and the stages after it were called with the flow's own scripts directly rather than through ``make``, which would have run the global route and hold stages again to the same result.
 
