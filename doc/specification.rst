@@ -297,7 +297,7 @@ The die is one row of eight partitions along the south edge, each above its own 
      - rows under 14 um get no tap cell. Partition origins step on the 0.108 um grid where sites (0.054 um) and M3 tracks (0.036 um) meet
    * - south strip, north band, east column
      - 19 rows (5.1 um), 200 rows (54 um) and 60 um
-     - the channels of all eight banks meet at the centre of the band. With 88 rows (24 um) and a 30 um column, global routing of the placed top overflowed there on M2, M4 and M6. With 150 rows and 60 um it had no overflow, but about 2,000 horizontal routes crossed the band's centre, and the detailed route's first pass took two hours and left 25,622 markers
+     - the channels of all eight banks meet at the centre of the band. With 88 rows (24 um) and a 30 um column, global routing of the placed top overflowed there on M2, M4 and M6. With 150 rows and 60 um it had no overflow, but about 2,000 horizontal route guides crossed the band's centre, and the detailed route's first pass took two hours on 6 threads and left 25,622 markers. With 200 rows the first pass took 72 minutes on 12 threads and left 17,822
    * - die
      - 504.5 by 234.6 um, 2.15 to 1
      - a 4 um west margin, eight partitions and seven channels (444.4 um) and the east column, by the strip, the partitions and the band
