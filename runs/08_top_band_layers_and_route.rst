@@ -32,7 +32,9 @@ The top's first detailed route (run record 07) left 25,622 markers after a first
 
 About 2,000 guides of the three horizontal layers cross the band at its centre (a net counts once on each layer that it uses there). On the 150-row band they took 98% of M2's tracks clear of the rails there, where the cells' pins also need M2, and over the partitions M6 carried almost nothing (1,013 um of guides). The over-all figures of the congestion report (M2 at 20.8%) do not show this.
 
-The nets behind those routes were named from the guides of the 200-row band's probe (the last row above): 1,526 nets cross x = 265 um in the band on M2, M4 or M6. Of the 1,204 found again by name in its clock-tree database, 313 reach a register of the shared file, 669 join only other cells of the top's flat logic, mostly AND-OR and OR cells (OAI22, OA222, OA211 and OR4) of the kind that build the shared file's answer multiplexers, 194 reach a partition pin, 20 are clock nets and 8 reach a die port. So the centre is crowded less by the banks' channels than by the shared file and its multiplexers, which the placement density of 0.4 spreads along the band.
+The nets behind those routes were named from the guides of the 200-row band's probe (the last row above): 1,526 nets cross x = 265 um in the band on M2, M4 or M6. Of the 1,204 found again by name in its clock-tree database, 313 reach a register of the shared file, 669 join only other cells of the top's flat logic, mostly AND-OR and OR cells (OAI22, OA222, OA211 and OR4) of the kind that build the shared file's answer multiplexers, 194 reach a partition pin, 20 are clock nets and 8 reach a die port. So the centre is crowded less by the banks' channels than by the shared file and its multiplexers.
+
+The top's cells do not spread along the band. In the hold stage's database, the band's cell area over each 25 um of its length is 1 to 12% of the band from x = 0 to 200 um, 23 to 43% from 200 to 400 um, where 12,800 to 16,900 cell pins stand in each 25 um, and 7% or less east of 400 um. So the routes of the western banks cross a 200 um stretch that the top's own logic already fills to the placement density.
 
 A scratch run with the placement density at 0.6 instead of 0.4, on the 200-row band with the committed route settings, packed the top's logic towards the centre and made it worse: 1,060 routes on M2, 785 on M4 and 596 on M6 at the most crowded point, against 959, 694 and 509, and five extra iterations of global routing. Another, with a 250-row band (67.5 um) and a 90 um east column (die 534.5 by 248.1 um, 2.15 to 1), left the counts about the same, 1,089 on M2, 752 on M4 and 453 on M6, since the logic spread over the taller band too; against the tracks clear of rails and straps that is 73%, 53% and 49%, against 80%, 62% and 69% on the 200-row band.
 
