@@ -38,7 +38,7 @@ The top's cells do not spread along the band. In the hold stage's database, the 
 
 A scratch run with the placement density at 0.6 instead of 0.4, on the 200-row band with the committed route settings, packed the top's logic towards the centre and made it worse: 1,060 routes on M2, 785 on M4 and 596 on M6 at the most crowded point, against 959, 694 and 509, and five extra iterations of global routing. Another, with a 250-row band (67.5 um) and a 90 um east column (die 534.5 by 248.1 um, 2.15 to 1), left the counts about the same, 1,089 on M2, 752 on M4 and 453 on M6, since the logic spread over the taller band too; against the tracks clear of rails and straps that is 73%, 53% and 49%, against 80%, 62% and 69% on the 200-row band.
 
-A third, with the density at 0.25, spread the cells over x = 175 to 475 um at 15 to 29% of the band, with at most 11,500 pins in 25 um against 16,900, and thinned the crossing a little (845 on M2, 652 on M4, 489 on M6). It cost wire and timing: 720,369 um of global route against 665,790, six extra iterations, and -12.8 ps setup and -24.1 ps hold after the clock tree against -7.9 ps and +5.8 ps. Whether the lower pin density shortens the detailed route was not run.
+A third, with the density at 0.25, spread the cells over x = 175 to 475 um at 15 to 29% of the band, with at most 11,500 pins in 25 um against 16,900, and thinned the crossing a little (845 on M2, 652 on M4, 489 on M6). It cost wire and timing: 720,369 um of global route against 665,790, six extra iterations, and -12.8 ps setup and -24.1 ps hold after the clock tree against -7.8 ps and +4.5 ps at 0.4. Whether the lower pin density shortens the detailed route was not run.
 
 Two ways to move routes onto M6 over the partitions were tried in scratch global routes, and neither finished:
 
