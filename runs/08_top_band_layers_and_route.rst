@@ -92,3 +92,17 @@ The detailed route (``flow/lib/droute.tcl``) reads the hold stage's database and
 
 That is 30% fewer markers than the 150-row band's 25,622 and 14% less processor time (9 h 16 min against 10 h 47 min). The pass ran fast over the partitions and slowly over the band's centre: 30% of the tiles in 5.6 minutes, the next 40% in 32 minutes. Going by the partition, whose next two passes each took about as long as its first, the route would have needed about three more hours before its short last passes, and that run was stopped in its second pass. The route was then run again with ``-droute_end_iter 1``, meant as the first pass only, so that the top would reach its GDS and every sign-off check with these markers. Its first pass repeated the first run's exactly (17,822 markers, the same counts at every tenth of the tiles), since the thread count is fixed. The option counts from pass 0 and runs the pass that it names, so the run went on into a second pass, and the route script's comment was corrected. The second pass went slower than the first over the band's centre: 30% of the tiles in 32 minutes, with 14,065 markers left at that point. At that pace it would have ended after the time left in the run, so it was stopped, and the route was run a third time with ``-droute_end_iter 0``, the first pass alone. Since ``flow/crumhorn_mshr/route.tcl`` had changed in its comments only, this route and the stages after it were called with the flow's own scripts directly rather than through ``make``, which would have run the global route and hold stages again to the same result.
 
+
+Final database and GDS
+----------------------
+
+The first-pass route (17,822 markers, identical to the first run's first pass) went through the final stage (fill, database, DEF, netlist, extraction) and the GDS merge with the partition's routed layout, both called directly with the flow's scripts:
+
+::
+
+    6_final: WNS -79.5 ps, TNS -1400.0 ps, hold WNS -11.7 ps, 1174243 cells, SLVT 4.0%, utilization 61.1%
+    gds: build/crumhorn_mshr/6_final.gds, 189 cells
+
+The cell count of this line takes in the fillers. The setup miss of 79.5 ps at SS, against -7.9 ps on the hold stage's global routes, is read on wires that still carry the first pass's shorts and detours, from ``u_bank_arbiter.u_round_robin.above_last[7]`` to ``message_addr[25]``; it is not a figure of a clean route. The GDS holds the partition cell at 48.006 by 174.96 um with its routed shapes, in a die of 504.468 by 234.63 um. The routed picture is ``runs/crumhorn_mshr_route.png``: the band's wires pile up between the middle and the east of the band, a few M6 routes run over the partitions' north edges, and the east column is filled with the L2 channels' vertical M3.
+
+The top's ``signoff run`` in every mode was started on this database and GDS.

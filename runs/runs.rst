@@ -314,3 +314,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 08_top_band_layers_and_route
+   * - final database and GDS of the first-pass route
+     - ``crumhorn_mshr``
+     - final, GDS
+     - -79.5
+     - -1,400
+     - -11.7 (SS)
+     -
+     - 17,822
+     - 29,210 and fill
+     - 61.1%
+     - 08_top_band_layers_and_route
