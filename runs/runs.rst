@@ -319,7 +319,7 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - final, GDS
      - -79.5
      - -1,400
-     - -11.7 (SS)
+     - -11.7 (SS and FF)
      -
      - 17,822
      - 29,210 and fill

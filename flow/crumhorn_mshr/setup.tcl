@@ -25,10 +25,10 @@ foreach corner $corners {
 # under the die's edge, a 19-row strip for port buffers, the partitions, and a 200-row band to the north.
 # With an 88-row band (24 um) and a 30 um east column, global routing overflowed by 9,820 gcell tracks on M2, M4
 # and M6 already at placement, where the channels of all eight banks meet at the centre of the band. The 150-row
-# band (40.5 um) and a 60 um column routed globally without overflow, but about 2,000 horizontal routes crossed
-# the band's centre, 90% of M2's tracks there, and the first detailed-route pass took two hours and left 25,622
-# markers. The 200-row band (54 um) and 8 um channels, on a die of 504.5 by 234.6 um (2.15 to 1), left a
-# quarter fewer markers at about 40% less time a pass.
+# band (40.5 um) and a 60 um column routed globally without overflow, but about 2,000 horizontal route guides
+# crossed the band's centre, 881 of them on M2's 1,050 tracks there, and the first detailed-route pass took two
+# hours and left 25,622 markers. The 200-row band (54 um) and 8 um channels, on a die of 504.5 by 234.6 um (2.15
+# to 1), left 30% fewer markers (17,822) for 14% less processor time in that pass.
 set partition_master mshr_bank
 set partition_master mshr_bank
 set placement_grid 0.108
