@@ -105,4 +105,4 @@ The first-pass route (17,822 markers, identical to the first run's first pass) w
 
 The cell count of this line takes in the fillers. The setup miss of 79.5 ps at SS, against -7.9 ps on the hold stage's global routes, is read on wires that still carry the first pass's shorts and detours, from ``u_bank_arbiter.u_round_robin.above_last[7]`` to ``message_addr[25]``; it is not a figure of a clean route. The GDS holds the partition cell at 48.006 by 174.96 um with its routed shapes, in a die of 504.468 by 234.63 um. The routed picture is ``runs/crumhorn_mshr_route.png``: the band's wires pile up between the middle and the east of the band, a few M6 routes run over the partitions' north edges, and the east column is filled with the L2 channels' vertical M3.
 
-The top's ``signoff run`` in every mode was started on this database and GDS.
+The top's ``signoff run`` in every mode was started on this database and GDS on 12 cores. When it was stopped with the session, after about ten minutes, lock, size, structure, design, equiv, crossings and placement had passed, and no check had failed; the lines are in ``runs/signoff/crumhorn_mshr_partial.txt``. The timing, routing, DRC, LVS, power, IR and simulation checks had not reported, so the top has no verdict and no pending rows. The own scan check traced all 36 chains of the top and its partitions (46,801 scan flops, 1,604 or 1,605 a top chain) on this database, and its shift simulation had not ended.

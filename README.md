@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top, first detailed-route pass](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top now stands on a 200-row band with hold repaired on its global routes; its detailed route's first pass took 72 minutes on 12 threads and left 17,822 markers, crowded at the band's centre mostly by the top's own logic rather than the banks' channels (runs/08_top_band_layers_and_route.rst). That first pass went through the final stage to a GDS with the partitions' routed layouts (-79.5 ps setup at SS on wires that still carry its shorts); the top's `signoff` run had not ended when this was written. Open items are listed below.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top now stands on a 200-row band with hold repaired on its global routes; its detailed route's first pass took 72 minutes on 12 threads and left 17,822 markers, crowded at the band's centre mostly by the top's own logic rather than the banks' channels (runs/08_top_band_layers_and_route.rst). That first pass went through the final stage to a GDS with the partitions' routed layouts (-79.5 ps setup at SS on wires that still carry its shorts); the top's `signoff` run had passed its first seven checks when it was stopped. Open items are listed below.
 
 ## Targets
 
@@ -37,7 +37,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 - The top's clean detailed route. On the 200-row band the first pass left 17,822 markers after 72 minutes on 12 threads, against 25,622 after two hours on 6 threads on the 150-row band, and the second pass went slower still over the band's centre (runs/08_top_band_layers_and_route.rst). About 2,000 horizontal guides cross the band's centre; of the nets behind them, four fifths join only the top's own logic (a quarter of them reach the shared file's registers, most of the rest are AND-OR and OR cells of the kind that build its answer multiplexers), and a sixth reach partition pins. The top's cells fill x = 200 to 400 um of the band to 23 to 43% and leave its western 200 um nearly empty. A denser placement (0.6) and a taller band (250 rows) did not thin the centre at global route; a sparser one (0.25) thinned it a little for 8% more wire and a 24 ps hold miss after the clock tree. The next floorplan has to keep the shared file's wiring out of the band's centre, or give it a region of its own, and be judged at global route by the crossing count before any detailed route.
 - Hold at the top's global route: the top's register tree is eleven buffers deep and clocks its west-end registers about 60 ps after the partitions' registers at FF, so 698 hold buffers were needed there (-101.7 ps before repair).
-- The top's `signoff run` in every mode. It was started on the first-pass GDS and database, and had passed only its lock check when the run was stopped with the session, so the top has no verdict and no pending rows yet. Its own checks (scan shift of the top's chains, size) were started after it and had shifted only the partition's chains.
+- The top's `signoff run` in every mode. It was started on the first-pass GDS and database, and had passed lock, size, structure, design, equiv, crossings and placement, with no check failed, when it was stopped with the session (runs/signoff/crumhorn_mshr_partial.txt), so the top has no verdict and no pending rows yet. The own scan check traced all 36 chains on that database; its shift simulation had not ended.
 - Flat timing on extracted layouts of both levels. The top's extracted parasitics exist from its final stage, but the flat timing was not run on them. On the top's global-route estimate it misses setup by 34.1 ps at SS and hold by 28.4 ps at FF, and the bank request inputs use 650 to 690 ps outside their partition against the 540 ps budget.
 - The routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route on the partition went through every tile again as slowly as the first route. Hold is now repaired on the top's global routes (`flow/lib/hold.tcl`).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
