@@ -10,8 +10,8 @@ define need_databases
 	@test -n "$(OWN_CHECK_TOP)" || { echo "own-checks: FAIL no placed database of crumhorn_mshr"; exit 1; }
 endef
 
-.PHONY: own-checks own-check-scan-partition own-check-scan-top own-check-macro-read own-check-size test-own-checks
-own-checks: own-check-scan-partition own-check-scan-top own-check-macro-read own-check-size
+.PHONY: own-checks own-check-scan-partition own-check-scan-top own-check-macro-read own-check-size own-check-ir test-own-checks
+own-checks: own-check-scan-partition own-check-scan-top own-check-macro-read own-check-size own-check-ir
 
 own-check-scan-partition:
 	$(need_databases)
@@ -30,7 +30,17 @@ own-check-size:
 	$(need_databases)
 	PARTITION_DB=$(OWN_CHECK_PARTITION) TOP_DB=$(OWN_CHECK_TOP) $(OPENROAD) -exit -no_init scripts/check_size.tcl
 
+# The top's static drop with each partition's current spread along its supply pins, on the top's sign-off output
+# (layout, instance powers) and the partition's power figure. It stands in for the sign-off drop check, which takes
+# a partition's current in at the middle of each pin (README, Open).
+TOP_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/crumhorn_mshr
+PARTITION_SIGNOFF_DIR ?= $(BUILD_ROOT)/signoff/mshr_bank
+own-check-ir:
+	python3 scripts/top_ir.py $(TOP_SIGNOFF_DIR) $(PARTITION_SIGNOFF_DIR) $(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef \
+		signoff/crumhorn_mshr.toml $(OWN_CHECKS_DIR)/top_ir
+
 # every bad case of those checks, each expected to fail
 test-own-checks:
 	$(need_databases)
-	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) scripts/test_own_checks.sh $(OWN_CHECK_PARTITION) $(OWN_CHECK_TOP)
+	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) TOP_SIGNOFF_DIR=$(TOP_SIGNOFF_DIR) PARTITION_SIGNOFF_DIR=$(PARTITION_SIGNOFF_DIR) \
+		scripts/test_own_checks.sh $(OWN_CHECK_PARTITION) $(OWN_CHECK_TOP)

@@ -65,5 +65,10 @@ for name in "${!symptoms[@]}"; do
     expect_failure $name "${symptoms[$name]}" env SCAN_SHIFT_DIR="$work/$name.shift" "$root/scripts/scan_shift.sh" "$work/$name.odb"
 done
 
+# the top's drop with the partition's supply pins left whole, as the sign-off solver takes them
+expect_failure top_ir_whole_pins "FAIL VDD" python3 "$root/scripts/top_ir.py" \
+    "${TOP_SIGNOFF_DIR:-$root/build/signoff/crumhorn_mshr}" "${PARTITION_SIGNOFF_DIR:-$root/build/signoff/mshr_bank}" \
+    "$(dirname "$partition")/views/mshr_bank.lef" "$root/signoff/crumhorn_mshr.toml" "$work/top_ir_whole_pins" 0
+
 echo "test_own_checks: $passed passed, $failed failed"
 exit $status
