@@ -325,3 +325,47 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 29,210 and fill
      - 61.1%
      - 08_top_band_layers_and_route
+   * - sign-off in every mode, first-pass layout
+     - ``crumhorn_mshr``
+     - sign-off
+     - -79.5 (SS)
+     -
+     - -27.2 (FF)
+     -
+     - 2,659 shorts, 679 in the GDS
+     - 29,210 and fill
+     -
+     - 09_top_signoff_and_sparser_band
+   * - own drop check, supply pins in 5.4 um pieces
+     - ``crumhorn_mshr``
+     - static drop: VDD 0.86%, VSS 1.26% (4.24% and 5.31% with whole pins)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 09_top_signoff_and_sparser_band
+   * - flat timing, extracted layouts of both levels
+     - both
+     - sign-off netlists
+     - -79.5 (SS)
+     -
+     - -67.4 (FF)
+     -
+     -
+     -
+     -
+     - 09_top_signoff_and_sparser_band
+   * - scratch global routes and hold: M2 kept 50%, density 0.4 and 0.25
+     - ``crumhorn_mshr``
+     - hold on global routes
+     - -22.5 (0.4), -0.6 (0.25)
+     - -331.4, -0.6
+     - -21.0, +10.0
+     - 0
+     -
+     - 29,657, 30,019
+     -
+     - 09_top_signoff_and_sparser_band

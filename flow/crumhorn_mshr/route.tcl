@@ -4,14 +4,15 @@
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global routing capacity
-# M2 keeps 30% of its tracks for pin access and M3 a quarter, M4 a fifth, and M5 to M7 a tenth. On the 150-row
-# band, with a fifth of M2 and M3 and a twentieth of M4 to M7 kept, the global route converged, but the band's
-# centre then carried 881 routes on M2, 696 on M4 and 460 on M6, and the detailed route could not place them. On
-# the 200-row band, these settings moved about 80 of the centre's routes from M2 to M6 against a quarter and 15%
-# kept, and converged after two extra iterations. Keeping half of M2 and 40% of M4 in the band alone, to send
-# routes onto M6 over the partitions, had not converged after ten extra iterations of a minute each.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
+# M2 keeps half of its tracks, where the cells' pins need it, M3 30%, M4 a fifth and M5 to M7 a tenth. With 30% of
+# M2 kept, the band's centre carried 959 routes on M2 at the committed placement, about 80% of its tracks clear of
+# the rails, and the first detailed-route pass left 16,500 of its 17,822 markers between x = 175 and 400 um. Keeping
+# half of M2 moved about 160 of them onto M4 and M6 (803 on M2) and converged after four extra iterations; keeping
+# 40% of M3 and M4, 20% of M5 and 30% of M6 as well had not converged after fifteen. Keeping half of M2 and 40% of
+# M4 in the band alone, to send routes onto M6 over the partitions, had not converged after ten extra iterations of
+# a minute each (run records 08, 09).
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.1
 

@@ -67,9 +67,11 @@ set scan_first_port 32
 set scan_band 5.4
 
 # placement
-# A target density of 0.4 spreads the shared file along the band, away from its centre, where the channels of all
-# eight banks meet. At 0.6 it packed into 21 um of the centre.
-set place_density 0.4
+# A target density of 0.25 spreads the top's logic over x = 175 to 475 um of the band. At 0.4 it filled x = 200 to
+# 400 um to 23 to 43% of the band, with up to 16,900 cell pins in 25 um of its length, where the first
+# detailed-route pass spent most of its time and left most of its markers; at 0.25 the most is 11,500. At 0.6 it
+# packed into the centre and crowded it more (run record 08, and run record 09 for the route that follows).
+set place_density 0.25
 set min_routing_layer M2
 set max_routing_layer M7
 

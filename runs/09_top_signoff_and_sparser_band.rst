@@ -1,0 +1,166 @@
+Top: sign-off in every mode, its drop, flat timing, and a sparser band
+======================================================================
+
+Sign-off of the first-pass layout
+---------------------------------
+
+``signoff run signoff/crumhorn_mshr.toml -j 10 --record`` ran in every mode on the top's first-pass database and GDS (run record 08, the build of commit cc976c0) and ended after 71 minutes:
+
+::
+
+    SIGNOFF FAIL crumhorn_mshr (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lines are in ``runs/signoff/crumhorn_mshr.txt``. Lock, size, structure, design, equivalence, RTL, bench, coverage, mutants, gate simulation, crossings, placement, macros, grid, power (141.4 mW), parasitics, corners, constraints, exceptions, SDC, levels and goals passed. Each of the 86 failing items has its row in ``signoff/pending``:
+
+- routing, 36 items: the router's checker found the first pass's markers again (2,706 end-of-line keep-outs on M2, 1,452 shorts on M2, 912 spacing markers on M3 and the rest), and the trace found 2,659 shorts;
+- drc, 18 rules, in the 245 of 1,224 windows that the deck ran on: 632 bends on M4, 560 and 436 M4 spacings, 211 V4 spacings and smaller counts on M2 to M7 and V3 to V6, the examples all in the band between x = 227 and 423 um;
+- lvs: 679 shorts in the GDS, from the same markers;
+- slack, 11 items: setup -79.5 ps at SS in func and bist (68 endpoints, from ``u_bank_arbiter.u_round_robin.above_last[7]`` to ``message_addr[25]``); hold -27.2 ps at FF from ``scan_in[9]`` to ``u_bank2/scan_in[1]`` (473 endpoints), -13.2 ps at TT (6) and -2.3 ps at SS (1, ``l2_rsp_data[1]`` to ``east_fill_data[1]``), in every mode;
+- clocks, 9 items: the registers at the ports are clocked up to 82 ps from their mean, against 62.5 ps (179 of 234 at SS; the worst, ``east_fill_data[101]``, at 516 ps against a mean of 434 ps), and 24 clock pins have a slew over 60 ps at TT (174 ps at ``l2fill_valid[1]``);
+- electrical, 9 items: 276 pins over the 320 ps slew limit at SS (448 ps at ``_19813_/Y``), 78 and 80 at TT and FF;
+- ir, 2 items: 4.24% on VDD and 5.31% on VSS against the top's 2%, both at the middle of a partition. These two rows are the tool's, as the next section shows.
+
+The slack, clock and electrical misses are read on wires that still carry the first pass's shorts and detours; none of them was diagnosed further on this layout.
+
+The drop at the top
+-------------------
+
+The drop check's solver reports its worst nodes at the centres of the partitions (``u_bank1`` at 79.3, 92.7 um, 0.6703 V). Its current file (``ir/VDD.current.csv`` of the run) shows where the partitions' current enters the top's grid. Over ``u_bank1`` (x = 55 to 103 um), the current through the M5 to M6 vias, summed in 10 um rows of y:
+
+::
+
+    y (um)    0     10    20    30    40    50    60    70    80     90     100   110   120   130   140   150   160   170
+    mA      0.003 0.014 0.029 0.220 0.040 0.015 0.284 0.251 4.498 14.300 1.190 0.108 0.034 0.505 0.053 0.059 0.015 0.072
+
+87% of the partition's current crosses the vias between y = 80 and 100 um, the middle of its 175 um M5 straps: the solver takes a macro's current in at the middle of each of its supply pin shapes, and the partition's pins are those straps, the partition's full height. The partition draws its current along the whole strap, through the 32 M6 straps that cross it. The drop figure therefore measures the top's M6 and M7 straps carrying a whole partition's current into one row, which no layout of the partition does.
+
+``scripts/top_ir.py`` stands in for the check. It takes the sign-off run's layout (``layout/final.def``), its instance powers (``power/instances.tsv``), the partition's power from the partition's run (17.08 mW), and the bumps of the top's configuration, cuts each supply pin of the partition's abstract into 5.4 um pieces (the top's M6 strap pitch), and solves both nets with the kit's sheet resistances (``setRC.tcl`` per um, times each layer's minimum width; M8 and M9, which the kit leaves out, at M7's 0.401 ohm a square). With the pins left whole it reproduces the check's figures to the digit, which is its bad case (``make test-own-checks``):
+
+::
+
+    top_ir: mshr_bank supply pins cut into 2734 pieces of about 5.4 um, 17.08 mW a partition, limit 2.0%
+    top_ir: ok   VDD 0.86% (6.0 mV) at 141.0 mW, limit 2.0%
+    top_ir: ok   VSS 1.26% (8.8 mV) at 141.0 mW, limit 2.0%
+
+    top_ir: mshr_bank supply pins cut into 0 pieces of about 0.0 um, 17.08 mW a partition, limit 2.0%
+    top_ir: FAIL VDD 4.24% (29.7 mV) at 141.0 mW, limit 2.0%
+    top_ir: FAIL VSS 5.31% (37.1 mV) at 141.0 mW, limit 2.0%
+
+With the pieces, the worst VDD node is a top cell at the band's south edge (``clkbuf_partitions_east``, 336.7, 180.9 um). The two ir rows stay in ``signoff/pending`` as 'tool:' rows. With the partition's own worst drop of 0.66% added, that is 1.52% on VDD and 1.92% on VSS, against the unit's 3%.
+
+Flat timing on the extracted layouts
+------------------------------------
+
+``scripts/flat_timing.sh`` ran on the sign-off run's netlist and SPEF of the top and the partition's, in all six sessions (summaries in ``runs/flat_timing/``):
+
+.. list-table:: Flat timing, first-pass top and routed partition
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Setup across a boundary (ps)
+     - Hold across a boundary (ps)
+   * - func and bist, SS
+     - -79.5
+     - -14.6
+     - +75.0
+     - -14.6
+   * - shift, SS
+     - +8,678.4
+     - +14.0
+     - +8,825.0
+     - +34.9
+   * - func and bist, FF
+     - +187.8
+     - -67.4
+     - +374.1
+     - -67.4
+   * - shift, FF
+     - +8,921.6
+     - -25.9
+     - +9,140.4
+     - -25.9
+
+The worst hold path crosses into the east end's partition, from the top's L2 fill register into the bank's line buffer:
+
+::
+
+    Startpoint: l2fill_data[103]$_DFF_P_
+    Endpoint: u_bank7/u_line_buffer.fill_data[103]$_DFFE_PP_
+      16.0  157.9 ^ u_fill_centre.u_beat_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+       0.7  210.1 ^ l2fill_data[103]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+            321.5   data arrival time
+      85.9  127.7 ^ clkbuf_partitions_east/Y (BUFx12_ASAP7_75t_L)
+      82.7  210.4 ^ u_bank7/delaybuf_14_clk/Y (BUFx12_ASAP7_75t_L)
+       0.7  375.6 ^ u_bank7/u_line_buffer.fill_data[103]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+            -67.4   slack (VIOLATED)
+
+The east partitions' clock takes 86 ps in the top's ``clkbuf_partitions_east``, whose net reaches the clock pins of the four eastern partitions, and 83 ps more in the partition's first buffer behind that net, so bank 7's registers are clocked 165 ps after the top's fill register at FF. The top's own sign-off, which times the partition by its timing view, reports at most -27.2 ps of hold at FF, on another path; flat timing sees this one 40 ps worse. Why the partition's first buffer is that slow here (the transition that the top's net brings to the partition's clock pin is the first suspect) was not read further on this layout. The bank request inputs use 576 to 704 ps outside their partitions against the 540 ps budget, 500 ps of it the input delay. A scratch session of the same flat timing at SS shows where the rest goes, on ``b3_req_addr[8]``: six hold buffers of the top's hold repair and the port buffer, about 30 ps each, before the partition's pin:
+
+::
+
+     500.0 1065.6 v input external delay
+      30.8 1098.2 v hold11486/Y (BUFx2_ASAP7_75t_R)
+      ...
+      29.1 1268.0 v hold11489/Y (BUFx2_ASAP7_75t_R)
+      34.0 1302.0 v u_bank3/input2331/Y (BUFx2_ASAP7_75t_L)
+             376.0   slack (MET)
+
+The constraints give these inputs a minimum delay of 0 ps at the registers' mean clock arrival; the hold repair met that with these buffers, and the path still meets setup by 376 ps, so the overrun is the budget's, not a timing miss. Whether the minimum input delay or the partitions' clock arrival should change was not decided.
+
+A sparser band with more room on M2
+-----------------------------------
+
+Run record 08 left two ways to thin the band's centre for the detailed route: a placement density of 0.25, which spread the top's logic over x = 175 to 475 um with at most 11,500 cell pins in 25 um against 16,900, and more of M2 kept free at global routing, where the cells' pins need it. Scratch global routes of the committed clock-tree database (density 0.4) with the route guides written and counted as in run record 08:
+
+.. list-table:: Routes crossing the band at its most crowded point, density 0.4
+   :header-rows: 1
+
+   * - Kept free at global routing
+     - Extra iterations
+     - Wire (um)
+     - M2
+     - M4
+     - M6
+   * - committed: M2 30%, M3 25%, M4 20%, M5 to M7 10%
+     - 2
+     - 665,790
+     - 959
+     - 694
+     - 509
+   * - M2 50%, M3 30%, M4 20%, M5 to M7 10%
+     - 4
+     - 685,052
+     - 803
+     - 766
+     - 569
+   * - M2 50%, M3 40%, M4 40%, M5 20%, M6 30%, M7 10%
+     - unfinished after 15
+     -
+     -
+     -
+     -
+
+Keeping half of M2 moved about 160 of the centre's routes onto M4 and M6; keeping more of M4 and M6 as well left the band too few horizontal tracks, and the route spent a minute an iteration without converging. Two scratch runs took the second setting through the global route and hold stages of the flow, one on the committed placement and one on the placement at 0.25 (both on 4 and 3 threads):
+
+::
+
+    density 0.4:  6_1_grt: WNS 5.9 ps, TNS 0.0 ps, hold WNS -88.3 ps, 28532 cells
+                  6_1_hold: WNS -22.5 ps, TNS -331.4 ps, hold WNS -21.0 ps, 29657 cells
+    density 0.25: 6_1_grt: WNS 9.1 ps, TNS 0.0 ps, hold WNS -54.4 ps, 29203 cells
+                  6_1_hold: WNS -0.6 ps, TNS -0.6 ps, hold WNS 10.0 ps, 30019 cells
+
+On the committed placement the longer routes cost 22.5 ps of setup after hold repair, and hold stayed 21 ps short. At 0.25 both stages closed (729,405 um of global route, four extra iterations), so the flow took both changes: ``place_density`` 0.25 in ``flow/crumhorn_mshr/setup.tcl`` and M2 0.5, M3 0.3 in ``flow/crumhorn_mshr/route.tcl``. ``make crumhorn_mshr-gds`` then ran from synthesis on 6 threads and repeated the scratch figures to the digit (5_place +90.0 ps, 24,454 cells; 6_1_grt +9.1 ps; 6_1_hold -0.6 ps, hold +10.0 ps, 30,019 cells).
+
+Scan shift through every chain
+------------------------------
+
+``scripts/scan_shift.sh`` ran on the first-pass top's database with the routed partition's, flat, from the top's pins: 36 chains hold all 46,801 scan flops (32 of 1,262 in the partitions, 1,604 to 1,605 at the top), and every chain shifts its pattern through (1,957 bits compared on a partition chain, 1,614 on the top's last; about 10 minutes to build in Verilator and 41 s to simulate):
+
+::
+
+    scan_shift: chain 35: 1605 flops, 1605 inversions, 1614 bits compared, ok
+    scan_shift: all 36 chains shift
+    scan_shift: /var/cache/crumhorn/build/crumhorn_mshr_pass0/6_final.odb passes

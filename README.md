@@ -62,5 +62,6 @@ Required tools: the `signoff` command (the project's sign-off), OpenROAD and its
 
 - Test command: `bash .ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the partition's flow through placement with its floorplan and constraint checks, the top's synthesis, and `signoff run --early` at both levels. Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given).
-- `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, and their bad cases.
+- `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, the top's drop check on the top's sign-off output, and their bad cases.
+- The top's static drop is judged by `scripts/top_ir.py` (`make own-check-ir`) in place of the sign-off command's drop check, whose two items stay open as 'tool:' rows in `signoff/pending`: the command's solver takes each partition's current in at the middle of its full-height supply pins, and so reads 4.24% and 5.31% where the same layout, powers and bumps with the pins cut into 5.4 um pieces read 0.86% and 1.26% (runs/09_top_signoff_and_sparser_band.rst).
 - `make model`: the protocol model checks, outside CI.
