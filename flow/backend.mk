@@ -24,8 +24,9 @@ $(BANK_DIR)/6_final.odb: $(BANK_DIR)/6_2_drt.odb $(BANK_DIR)/6_final.stamp
 $(BANK_DIR)/6_final.def $(BANK_DIR)/6_final.v: $(BANK_DIR)/6_final.odb
 
 # The buffer macros have no layout in the kit and stay empty cells.
-$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.def flow/lib/gds.py
-	$(PYTHON_EXE) flow/lib/gds.py $< $@ mshr_bank 'fakeregfile_.*' > $(BANK_DIR)/logs/gds.log 2>&1 \
+# The GDS follows the database, since the DEF that the final stage writes beside it has no recipe of its own.
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py $(BANK_DIR)/6_final.def $@ mshr_bank 'fakeregfile_.*' > $(BANK_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(BANK_DIR)/logs/gds.log; exit 1; }
 
 $(BANK_DIR)/6_final.png: $(BANK_DIR)/6_final.odb flow/lib/route_image.tcl

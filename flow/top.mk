@@ -18,14 +18,16 @@ $(TOP_DIR)/6_1_hold.stamp: FORCE
 $(TOP_DIR)/6_1_hold.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_DIR)/6_1_hold.stamp
 	$(call run_openroad,crumhorn_mshr,hold)
 
-# The detailed route runs on a thread count of its own, pinned like every other stage's, since nothing else of
-# the flow runs beside it.
-TOP_ROUTE_THREADS ?= 12
-$(TOP_DIR)/6_2_drt.stamp: private THREADS = $(TOP_ROUTE_THREADS)
+# The detailed route runs on a thread count of its own, which a THREADS given for the other stages does not change,
+# since its result depends on it. On 6 threads its first pass took 67 minutes of wall time and 6 h 23 min of
+# processor time, against 72 minutes and 9 h 16 min on 12 threads for the layout before it (run records 08, 09):
+# the band's slowest tiles set the time, not the thread count.
+TOP_ROUTE_THREADS ?= 6
+$(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/6_2_drt.stamp: FORCE
 	$(call content_stamp,flow/lib/droute.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
 
-$(TOP_DIR)/6_2_drt.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_drt.odb: private override THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_drt.stamp
 	$(call run_openroad,crumhorn_mshr,droute)
 
@@ -46,8 +48,10 @@ $(TOP_DIR)/6_3_eco.def $(TOP_DIR)/6_3_eco.v: $(TOP_DIR)/6_3_eco.odb
 
 # Each partition instance takes the partition's routed layout in place of its abstract. The buffer macros inside
 # it have no layout in the kit and stay empty cells.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(BUILD_ROOT)/mshr_bank/6_final.gds flow/lib/gds.py
-	$(PYTHON_EXE) flow/lib/gds.py $< $@ crumhorn_mshr 'fakeregfile_.*' \
+# The GDS follows the database, since the DEF that the final stage writes beside it has no recipe of its own, and
+# make would take its date from before that stage ran.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_ROOT)/mshr_bank/6_final.gds flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py $(TOP_DIR)/6_final.def $@ crumhorn_mshr 'fakeregfile_.*' \
 		$(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef $(BUILD_ROOT)/mshr_bank/6_final.gds \
 		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 

@@ -164,3 +164,75 @@ Scan shift through every chain
     scan_shift: chain 35: 1605 flops, 1605 inversions, 1614 bits compared, ok
     scan_shift: all 36 chains shift
     scan_shift: /var/cache/crumhorn/build/crumhorn_mshr_pass0/6_final.odb passes
+
+The detailed route of the sparser band
+--------------------------------------
+
+The first pass on the new placement (``make crumhorn_mshr-gds``) ran on 6 threads, not the 12 that ``TOP_ROUTE_THREADS`` named: a ``THREADS`` given on make's command line overrides a target's own value, so the stage took the 6 of the command line. It took 67 minutes of wall time, 5 minutes less than the 12-thread pass on the old placement, and 6 h 23 min of processor time against 9 h 16 min, and left 23% fewer markers:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 13721.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    415      0    267      0    121      0     38      0
+    EOL                  0    319      0     90      0    168      0     24      0     18      0      3
+    Metal Spacing      188    287      0    887      0   1221      0    189      0    211      0      9
+    Recheck              9   1310      0    910      0    619      0    185      0     89      0      5
+    Short                0    846     42    242      2    768     38    144     30    374     12     16
+    eolKeepOut           0   2079      0    345      0    988      0    132      0     72      0      9
+    [INFO DRT-0267] cpu time = 06:23:15, elapsed time = 01:07:08, memory = 13049.21 (MB), peak = 14433.26 (MB)
+    Total wire length = 666117 um.
+
+.. list-table:: First detailed-route pass, progress
+   :header-rows: 1
+
+   * - Tiles done
+     - Density 0.4, M2 30% (12 threads)
+     - Density 0.25, M2 50% (6 threads)
+   * - 30%
+     - 5 min 9 s, 5,757 markers
+     - 7 min 8 s, 4,317
+   * - 60%
+     - 21 min 7 s, 10,752
+     - 24 min 26 s, 8,377
+   * - 80%
+     - 43 min 19 s, 13,182
+     - 42 min 39 s, 9,534
+   * - 100%
+     - 69 min 54 s, 14,971 (17,822 after the pass)
+     - 67 min 5 s, 13,721 after the pass
+
+M2 shorts fell from 1,470 to 846 and M2 end-of-line keep-outs from 2,733 to 2,079. The markers now spread over x = 125 to 450 um of the band, with at most 2,298 in 25 um of its length against 3,618. The pass still spends most of its time in a few tenths of its tiles: 60 to 70% took 15 minutes and 80 to 90% 16, against about 3 minutes for 70 to 80%. The spread did not shorten it.
+
+Make's rule for the top's GDS depended on the DEF, which the final stage writes beside its database without a recipe of its own, so make took the DEF's date from before that stage and left the old GDS in place. The first sign-off run started on it was stopped at once. Both levels' GDS rules now follow the database, and the route's thread count is set with ``override``, at 6, the count this route ran on; its stamp was unchanged by that.
+
+The final stage, with the extracted parasitics of this route:
+
+::
+
+    6_final: WNS -32.5 ps, TNS -86.4 ps, hold WNS -1.6 ps, 1175304 cells, SLVT 6.9%, utilization 61.1%
+
+against -79.5 ps and -11.7 ps on the old placement's first pass.
+
+The clock tree's non-default rules
+----------------------------------
+
+Of the old placement's 17,822 first-pass markers, 5,557 touched a clock net, though clock nets are about 1,300 of the top's 33,000. Most of those were the shared file's gated trees: 1,651 markers on the root nets of its ``gen_sub`` clocks and 1,308 on their leaf nets, 1,034 and 669 on its ``address_clk`` trees. The clock tree stage gives its roots and trunks a non-default rule of double spacing, and in the hold stage's database 393 nets carry one, among them the roots of all 161 gated trees of the shared file, which sit in the band's centre.
+
+A scratch run took the committed hold-stage database of the new placement, took the rule off those 393 nets and ran the same first pass, on 4 threads while the sign-off run used 10:
+
+::
+
+    e3: non-default rules taken off 393 nets
+    [INFO DRT-0199]   Number of violations = 9576.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     98      0     43      0     95      0     19      0
+    EOL                  0    303      0     55      0     73      0      8      0      4      0      2
+    Metal Spacing      180    238      0    449      0    281      0     28      0     85      0      7
+    Recheck              8   1325      0    905      0    567      0    163      0     85      0      6
+    Short                0    802     37    197      1    333     12     52     26    287     10     12
+    eolKeepOut           0   2004      0    192      0    527      0     36      0     15      0      6
+    [INFO DRT-0267] cpu time = 02:17:29, elapsed time = 00:40:23, memory = 12578.00 (MB), peak = 13678.02 (MB)
+    Total wire length = 664918 um.
+
+30% fewer markers (9,576 against 13,721) for 36% of the processor time and 60% of the wall time on fewer threads. Spacing, cut-spacing and short markers on M3 to M5 fell most (M4 spacing 1,221 to 281, V3 cut spacing 415 to 98); the M2 end-of-line keep-outs and rechecks, which the rules did not touch, stayed. ``flow/lib/droute.tcl`` now takes the rules off before the detailed route; the global routes keep the room that they reserved.

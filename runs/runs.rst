@@ -369,3 +369,25 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 29,657, 30,019
      -
      - 09_top_signoff_and_sparser_band
+   * - density 0.25, M2 kept 50%: detailed route, first pass (6 threads, 67 min)
+     - ``crumhorn_mshr``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 13,721
+     - 30,019
+     - 61.1%
+     - 09_top_signoff_and_sparser_band
+   * - density 0.25, M2 kept 50%: final database and GDS
+     - ``crumhorn_mshr``
+     - final, GDS
+     - -32.5
+     - -86.4
+     - -1.6 (SS and FF)
+     -
+     - 13,721
+     - 30,019 and fill
+     - 61.1%
+     - 09_top_signoff_and_sparser_band

@@ -6,6 +6,21 @@ read_db $build_dir/6_1_hold.odb
 source $flow_dir/$design/route.tcl
 
 file mkdir $build_dir/reports
+
+# The clock tree's non-default rules (double spacing) come off its nets before the detailed route. On the top they
+# sat on 393 clock nets, the roots and trunks of the shared file's 161 gated trees among them, and 5,557 of the first
+# pass's 17,822 markers on the old placement touched a clock net. With the rules taken off, the first pass on the
+# same database left 9,576 markers against 13,721 in 2 h 17 min of processor time against 6 h 23 min (run
+# record 09). The global routes keep the room that the rules reserved.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $rule ne ""} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "droute: non-default rules taken off $cleared nets"
 # On the 200-row band the first pass took 72 minutes on 12 threads and left 17,822 markers, and the second went
 # slower still over the band's centre. This route stops after its first pass (-droute_end_iter counts from pass 0
 # and runs the pass it names), so that the level reaches its GDS and every sign-off check with the markers it has;

@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top, first detailed-route pass](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top now stands on a 200-row band with hold repaired on its global routes; its detailed route's first pass took 72 minutes on 12 threads and left 17,822 markers, crowded at the band's centre mostly by the top's own logic rather than the banks' channels (runs/08_top_band_layers_and_route.rst). That first pass went through the final stage to a GDS with the partitions' routed layouts (-79.5 ps setup at SS on wires that still carry its shorts); the top's `signoff` run had passed its first seven checks when it was stopped. Open items are listed below.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top has been routed to GDS on the first pass of its detailed route only, and a full `signoff run signoff/crumhorn_mshr.toml` in every mode ends in SIGNOFF FAIL: 22 checks pass, and routing, DRC, LVS, slack, clocks, electrical and drop fail, each failing item with its row in `signoff/pending` (runs/signoff/crumhorn_mshr.txt, runs/09_top_signoff_and_sparser_band.rst). The drop check's two rows are the tool's; the project's own drop check passes. The rest follow from the route's unfinished passes: the top needs its later detailed-route passes and a timing round after them. Open items are listed below.
 
 ## Targets
 
@@ -18,16 +18,17 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist` |
 | Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering` |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | runs/06_partition_routed.rst |
-| Cells, top's own logic | 34,000 | 29,210 after hold repair on the global routes, 200-row band | runs/08_top_band_layers_and_route.rst |
-| Cells, all levels | plan 185,000 | 275,682 (8 partitions of 30,809 routed, top's 29,210 after hold repair) | runs/06_partition_routed.rst, runs/08_top_band_layers_and_route.rst |
+| Cells, top's own logic | 34,000 | 30,019 after hold repair on the global routes, placement density 0.25 | runs/09_top_signoff_and_sparser_band.rst |
+| Cells, all levels | plan 185,000 | 276,491 (8 partitions of 30,809 routed, top's 30,019 after hold repair) | runs/06_partition_routed.rst, runs/09_top_signoff_and_sparser_band.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | runs/02_placement.rst, runs/06_partition_routed.rst |
 | Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 | runs/08_top_band_layers_and_route.rst |
-| SLVT share, each level | at most 28% | 11.5% partition routed, 14.0% top after hold repair | runs/06_partition_routed.rst, runs/08_top_band_layers_and_route.rst |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 13.6% top after hold repair | runs/06_partition_routed.rst, runs/09_top_signoff_and_sparser_band.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 8516659, runs/signoff/mshr_bank.txt |
-| Setup and hold in every mode, flat, extracted | met | on the top's global-route estimate: setup -34.1 ps at SS, hold -28.4 ps at FF, -13.2 ps across a boundary. Not run on the top's extracted layout | runs/07_top_route_and_flat_timing.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition, shifted on the routed partition; 1,604 to 1,605 at the top | `scripts/scan_shift.sh`, runs/05_top_band_and_clock.rst |
+| Setup and hold in every mode, top, extracted | met | -32.5 ps setup at SS, -1.6 ps hold at FF, on the first detailed-route pass | full `signoff run signoff/crumhorn_mshr.toml`, runs/signoff/crumhorn_mshr.txt |
+| Setup and hold in every mode, flat, extracted | met | on the top's first layout (old placement): setup -79.5 ps at SS, hold -67.4 ps at FF, across a boundary | `scripts/flat_timing.sh`, runs/09_top_signoff_and_sparser_band.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,604 to 1,605 at the top; all 36 shifted flat on the top's first routed layout | `scripts/scan_shift.sh`, runs/09_top_signoff_and_sparser_band.rst |
 | No BIST cell between macro read data and its first register | none | read data drives only register D pins, routed partition | `scripts/check_macro_read.tcl` |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%, top not run | runs/06_partition_routed.rst |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%; top 1.01% on VDD and 1.21% on VSS by `scripts/top_ir.py` (the sign-off check reads 4.24% and 5.31%, see Use) | runs/06_partition_routed.rst, runs/09_top_signoff_and_sparser_band.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | `signoff run --only mutants` at the top, the full partition run at commit 8516659, doc/verification.rst |
 
@@ -35,11 +36,13 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- The top's clean detailed route. On the 200-row band the first pass left 17,822 markers after 72 minutes on 12 threads, against 25,622 after two hours on 6 threads on the 150-row band, and the second pass went slower still over the band's centre (runs/08_top_band_layers_and_route.rst). About 2,000 horizontal guides cross the band's centre; of the nets behind them, four fifths join only the top's own logic (a quarter of them reach the shared file's registers, most of the rest are AND-OR and OR cells of the kind that build its answer multiplexers), and a sixth reach partition pins. The top's cells fill x = 200 to 400 um of the band to 23 to 43% and leave its western 200 um nearly empty. A denser placement (0.6) and a taller band (250 rows) did not thin the centre at global route; a sparser one (0.25) thinned it a little for 8% more wire and a 24 ps hold miss after the clock tree. The next floorplan has to keep the shared file's wiring out of the band's centre, or give it a region of its own, and be judged at global route by the crossing count before any detailed route.
-- Hold at the top's global route: the top's register tree is eleven buffers deep and clocks its west-end registers about 60 ps after the partitions' registers at FF, so 698 hold buffers were needed there (-101.7 ps before repair).
-- The top's `signoff run` in every mode. It was started on the first-pass GDS and database, and had passed lock, size, structure, design, equiv, crossings and placement, with no check failed, when it was stopped with the session (runs/signoff/crumhorn_mshr_partial.txt), so the top has no verdict and no pending rows yet. The own scan check traced all 36 chains on that database; its shift simulation had not ended.
-- Flat timing on extracted layouts of both levels. The top's extracted parasitics exist from its final stage, but the flat timing was not run on them. On the top's global-route estimate it misses setup by 34.1 ps at SS and hold by 28.4 ps at FF, and the bank request inputs use 650 to 690 ps outside their partition against the 540 ps budget.
-- The routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route on the partition went through every tile again as slowly as the first route. Hold is now repaired on the top's global routes (`flow/lib/hold.tcl`).
+- The top's clean detailed route. Only the first pass has been run: on the placement at density 0.25 with half of M2 kept free at global routing it left 13,721 markers after 67 minutes, against 17,822 after 72 on the old placement. A third of the old markers touched clock nets, most of them the shared file's gated trees, whose roots carry the clock tree's double-spacing rule; with the rule taken off, the same database's first pass left 9,576 markers in 36% of the processor time, and `flow/lib/droute.tcl` now takes it off (runs/09_top_signoff_and_sparser_band.rst). The later passes, and a timing round on the routed top, come next; routing, DRC, LVS, slack, clocks and electrical fail at sign-off on the first pass's wires, with their rows in `signoff/pending`.
+- The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use).
+- Hold across the partition boundary in flat timing: on the top's first layout, -67.4 ps at FF from the top's L2 fill registers into bank 7's line buffer, where the east partitions' clock spends 86 ps in the top's branch buffer and 83 ps in the partition's first buffer behind it; the top's own sign-off, which times the partition by its timing view, does not see it. Flat timing has not been run on the later layout.
+- Port budgets: the bank request inputs use 576 to 704 ps outside their partitions against 540 ps, since the hold repair strings up to six buffers behind each port to meet a minimum input delay of 0 ps at the registers' mean clock arrival; the paths meet setup by 376 ps or more.
+- Clock arrival at the ports and clock slew at the top: the port registers spread up to 82 ps from their mean against 62.5 ps, and 24 to 60 clock pins exceed the 60 ps slew at TT, on the first pass's wires; not yet diagnosed.
+- Hold at the top's global route: the top's register tree is eleven buffers deep and clocks its west-end registers about 60 ps after the partitions' registers at FF, so hundreds of hold buffers are needed there.
+- The routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route on the partition went through every tile again as slowly as the first route.
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
 ## Layout
@@ -63,5 +66,5 @@ Required tools: the `signoff` command (the project's sign-off), OpenROAD and its
 - Test command: `bash .ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the partition's flow through placement with its floorplan and constraint checks, the top's synthesis, and `signoff run --early` at both levels. Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given).
 - `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, the top's drop check on the top's sign-off output, and their bad cases.
-- The top's static drop is judged by `scripts/top_ir.py` (`make own-check-ir`) in place of the sign-off command's drop check, whose two items stay open as 'tool:' rows in `signoff/pending`: the command's solver takes each partition's current in at the middle of its full-height supply pins, and so reads 4.24% and 5.31% where the same layout, powers and bumps with the pins cut into 5.4 um pieces read 0.86% and 1.26% (runs/09_top_signoff_and_sparser_band.rst).
+- The top's static drop is judged by `scripts/top_ir.py` (`make own-check-ir`) in place of the sign-off command's drop check, whose two items stay open as 'tool:' rows in `signoff/pending`: the command's solver takes each partition's current in at the middle of its full-height supply pins, and so reads 4.24% and 5.31% where the same layout, powers and bumps with the pins cut into 5.4 um pieces read 1.01% and 1.21%; with the pins left whole, the own check reads the command's figures to the digit (runs/09_top_signoff_and_sparser_band.rst).
 - `make model`: the protocol model checks, outside CI.
