@@ -235,4 +235,79 @@ A scratch run took the committed hold-stage database of the new placement, took 
     [INFO DRT-0267] cpu time = 02:17:29, elapsed time = 00:40:23, memory = 12578.00 (MB), peak = 13678.02 (MB)
     Total wire length = 664918 um.
 
-30% fewer markers (9,576 against 13,721) for 36% of the processor time and 60% of the wall time on fewer threads. Spacing, cut-spacing and short markers on M3 to M5 fell most (M4 spacing 1,221 to 281, V3 cut spacing 415 to 98); the M2 end-of-line keep-outs and rechecks, which the rules did not touch, stayed. ``flow/lib/droute.tcl`` now takes the rules off before the detailed route; the global routes keep the room that they reserved.
+30% fewer markers (9,576 against 13,721) for 36% of the processor time and 60% of the wall time on fewer threads. Spacing, cut-spacing and short markers on M3 to M5 fell most (M4 spacing 1,221 to 281, V3 cut spacing 415 to 98); the M2 end-of-line keep-outs and rechecks, which the rules did not touch, stayed. ``flow/lib/droute.tcl`` now takes the rules off before the detailed route; the global routes keep the room that they reserved. Through make, on its 6 threads, the first pass repeated the scratch run's markers exactly and took 24 minutes:
+
+::
+
+    droute: non-default rules taken off 393 nets
+    [INFO DRT-0199]   Number of violations = 9576.
+    [INFO DRT-0267] cpu time = 02:14:57, elapsed time = 00:24:23, memory = 12576.89 (MB), peak = 14142.13 (MB)
+
+against 67 minutes with the rules, and 72 minutes on 12 threads for the old placement. Markers that touch a clock net fell from 4,304 to 1,767, the others from 9,417 to 7,809, and the most in 25 um of the band's length from 2,298 to 1,114.
+
+Sign-off of the sparser band's layout
+-------------------------------------
+
+The same ``signoff run`` in every mode on the first-pass layout of the sparser band, with the clock rules still on (the build of commit 8e35d33), ended after 65 minutes:
+
+::
+
+    SIGNOFF FAIL crumhorn_mshr (not signed off): 22 passed; failed: routing, drc, slack, clocks, electrical;
+    open: ir, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run read ``signoff/pending`` as written for the old layout, so every row that no longer matched failed as 'remove the row', and the items that did match showed as open. The rows were then written again from this run's report, one for each of its 85 failing items. Against the old layout:
+
+- setup -32.5 ps at SS (4 endpoints, ``message_bank[2]`` into a clock gate's enable in the shared file) against -79.5 ps; hold -1.6 ps at FF (2 endpoints, ``u_bank2/sh_req_valid`` into the arbiter) against -27.2 ps;
+- the port registers' clock arrival now passes; clock slew fails at TT only (265 ps at ``sh_rsp_addr[31]``, 60 pins over 60 ps);
+- electrical: 293 pins over the slew limit at SS (503 ps at ``place6372/Y``) and one pin over its capacitance limit (101 fF against 92 fF) in every mode;
+- routing: 1,568 shorts in the trace against 2,659; lvs: 565 shorts against 679;
+- drop: the same 4.24% and 5.31% at the partitions' middles; ``scripts/top_ir.py`` reads 1.01% on VDD and 1.21% on VSS.
+
+Sign-off of the last layout
+---------------------------
+
+``signoff run signoff/crumhorn_mshr.toml -j 12 --record`` in every mode on the layout with the clock rules taken off (the build of commit fba946c) ended after 73 minutes:
+
+::
+
+    SIGNOFF FAIL crumhorn_mshr (not signed off): 22 passed; failed: routing; open: ir, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every failing item of drop, DRC, LVS, slack, clocks and electrical had its row from the run before; routing failed on rows of rules that this route no longer breaks and on rules it newly breaks. ``signoff/pending`` was written again from this run's report, one row for each of its 84 failing items (lines in ``runs/signoff/crumhorn_mshr.txt``):
+
+- setup -36.9 ps at SS (7 endpoints, ``message_bank[2]`` into a shared-file clock gate's enable), hold -2.2 ps at FF (1 endpoint, ``u_bank2/sh_req_valid`` into the arbiter);
+- clock slew at TT: 256 ps at ``sh_rsp_addr[31]``, 59 pins over 60 ps; electrical: 290 pins over the slew limit at SS (520 ps at ``place6372/Y``), one over its capacitance limit;
+- routing: 6,318 markers of the router's checker in 36 rules, 1,142 shorts in the trace; lvs: 517 shorts; drc: 18 rules, the most 436 M4 bends and 398 M4 spacings in the windows drawn;
+- drop: 4.24% and 5.31% again, and ``scripts/top_ir.py`` 1.01% on VDD and 1.21% on VSS;
+- the scan shift (``scripts/scan_shift.sh``) passes through all 36 chains on this layout too.
+
+Flat timing on the last layout
+------------------------------
+
+``scripts/flat_timing.tcl`` ran in its six sessions at once, each as ``scripts/flat_timing.sh`` runs it, on the sign-off run's netlist and SPEF of the layout with the clock rules taken off (summaries in ``runs/flat_timing/``):
+
+.. list-table:: Flat timing, last top layout and routed partition
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Setup across a boundary (ps)
+     - Hold across a boundary (ps)
+   * - func and bist, SS
+     - -36.9
+     - -17.6
+     - +55.1
+     - -17.6
+   * - shift, SS
+     - +8,716.2
+     - -17.6
+     - +8,880.5
+     - -17.6
+   * - func, bist and shift, FF
+     - +192.1 (shift +8,930.6)
+     - -42.8
+     - +415.4 (shift +9,176.9)
+     - -42.8
+
+The worst hold path again ends in bank 7, from the top's ``sh_rsv_grant[7]`` register into ``u_bank7/u_request.grant_q``, and again the east partitions' clock spends 64 ps in ``clkbuf_partitions_east`` and 91 ps in the partition's first buffer, ``u_bank7/delaybuf_14_clk``.

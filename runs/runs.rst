@@ -391,3 +391,58 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 30,019 and fill
      - 61.1%
      - 09_top_signoff_and_sparser_band
+   * - clock rules taken off before the detailed route: first pass (6 threads, 24 min)
+     - ``crumhorn_mshr``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 9,576
+     - 30,019
+     - 61.1%
+     - 09_top_signoff_and_sparser_band
+   * - clock rules off: final database and GDS
+     - ``crumhorn_mshr``
+     - final, GDS
+     - -36.9
+     - -135.1
+     - -2.2 (SS and FF)
+     -
+     - 9,576
+     - 30,019 and fill
+     - 61.1%
+     - 09_top_signoff_and_sparser_band
+   * - sign-off in every mode, density 0.25, clock rules kept
+     - ``crumhorn_mshr``
+     - sign-off
+     - -32.5 (SS)
+     -
+     - -1.6 (FF)
+     -
+     - 1,568 shorts, 565 in the GDS
+     - 30,019 and fill
+     -
+     - 09_top_signoff_and_sparser_band
+   * - sign-off in every mode, clock rules off
+     - ``crumhorn_mshr``
+     - sign-off
+     - -36.9 (SS)
+     -
+     - -2.2 (FF)
+     -
+     - 6,318 checker markers, 1,142 shorts, 517 in the GDS
+     - 30,019 and fill
+     -
+     - 09_top_signoff_and_sparser_band
+   * - flat timing, last layout of both levels
+     - both
+     - sign-off netlists
+     - -36.9 (SS)
+     -
+     - -42.8 (FF)
+     -
+     -
+     -
+     -
+     - 09_top_signoff_and_sparser_band

@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top, first detailed-route pass](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top has been routed to GDS on the first pass of its detailed route only, and a full `signoff run signoff/crumhorn_mshr.toml` in every mode ends in SIGNOFF FAIL: 22 checks pass, and routing, DRC, LVS, slack, clocks, electrical and drop fail, each failing item with its row in `signoff/pending` (runs/signoff/crumhorn_mshr.txt, runs/09_top_signoff_and_sparser_band.rst). The drop check's two rows are the tool's; the project's own drop check passes. The rest follow from the route's unfinished passes: the top needs its later detailed-route passes and a timing round after them. Open items are listed below.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode ends in SIGNOFF PASS (27 checks passed, runs/signoff/mshr_bank.txt). The top has been routed to GDS on the first pass of its detailed route only (9,576 markers after 24 minutes, with the clock tree's spacing rule taken off), and a full `signoff run signoff/crumhorn_mshr.toml` in every mode ends in SIGNOFF FAIL: 22 checks pass; drop, DRC, LVS, slack (-36.9 ps setup at SS, -2.2 ps hold at FF), clocks and electrical are open with a row for each failing item in `signoff/pending`, and routing fails on rows that changed with this route and have since been written again (runs/signoff/crumhorn_mshr.txt, runs/09_top_signoff_and_sparser_band.rst). The drop check's two rows are the tool's, and the project's own drop check passes. The rest follow from the route's unfinished passes: the top needs its later detailed-route passes and a timing round after them. Open items are listed below.
 
 ## Targets
 
@@ -24,11 +24,11 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 | runs/08_top_band_layers_and_route.rst |
 | SLVT share, each level | at most 28% | 11.5% partition routed, 13.6% top after hold repair | runs/06_partition_routed.rst, runs/09_top_signoff_and_sparser_band.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 8516659, runs/signoff/mshr_bank.txt |
-| Setup and hold in every mode, top, extracted | met | -32.5 ps setup at SS, -1.6 ps hold at FF, on the first detailed-route pass | full `signoff run signoff/crumhorn_mshr.toml`, runs/signoff/crumhorn_mshr.txt |
-| Setup and hold in every mode, flat, extracted | met | on the top's first layout (old placement): setup -79.5 ps at SS, hold -67.4 ps at FF, across a boundary | `scripts/flat_timing.sh`, runs/09_top_signoff_and_sparser_band.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,604 to 1,605 at the top; all 36 shifted flat on the top's first routed layout | `scripts/scan_shift.sh`, runs/09_top_signoff_and_sparser_band.rst |
+| Setup and hold in every mode, top, extracted | met | -36.9 ps setup at SS, -2.2 ps hold at FF, on the first detailed-route pass | full `signoff run signoff/crumhorn_mshr.toml`, runs/signoff/crumhorn_mshr.txt |
+| Setup and hold in every mode, flat, extracted | met | setup -36.9 ps at SS, hold -42.8 ps at FF across a boundary, on the top's first detailed-route pass | `scripts/flat_timing.sh`, runs/09_top_signoff_and_sparser_band.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,604 to 1,605 at the top; all 36 shifted flat on the top's routed layout | `scripts/scan_shift.sh`, runs/09_top_signoff_and_sparser_band.rst |
 | No BIST cell between macro read data and its first register | none | read data drives only register D pins, routed partition | `scripts/check_macro_read.tcl` |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%; top 1.01% on VDD and 1.21% on VSS by `scripts/top_ir.py` (the sign-off check reads 4.24% and 5.31%, see Use) | runs/06_partition_routed.rst, runs/09_top_signoff_and_sparser_band.rst |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%; top 1.01% on VDD and 1.21% on VSS by `scripts/top_ir.py` on the last layout (the sign-off check reads 4.24% and 5.31%, see Use) | runs/06_partition_routed.rst, runs/09_top_signoff_and_sparser_band.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | `signoff run --only mutants` at the top, the full partition run at commit 8516659, doc/verification.rst |
 
@@ -36,11 +36,11 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- The top's clean detailed route. Only the first pass has been run: on the placement at density 0.25 with half of M2 kept free at global routing it left 13,721 markers after 67 minutes, against 17,822 after 72 on the old placement. A third of the old markers touched clock nets, most of them the shared file's gated trees, whose roots carry the clock tree's double-spacing rule; with the rule taken off, the same database's first pass left 9,576 markers in 36% of the processor time, and `flow/lib/droute.tcl` now takes it off (runs/09_top_signoff_and_sparser_band.rst). The later passes, and a timing round on the routed top, come next; routing, DRC, LVS, slack, clocks and electrical fail at sign-off on the first pass's wires, with their rows in `signoff/pending`.
+- The top's clean detailed route. Only the first pass has been run: on the placement at density 0.25 with half of M2 kept free at global routing it left 13,721 markers after 67 minutes, against 17,822 after 72 on the old placement. A third of the old markers touched clock nets, most of them the shared file's gated trees, whose roots carry the clock tree's double-spacing rule; `flow/lib/droute.tcl` now takes the rule off, and the first pass leaves 9,576 markers after 24 minutes (runs/09_top_signoff_and_sparser_band.rst). The later passes, and a timing round on the routed top, come next; routing, DRC, LVS, slack, clocks and electrical fail at sign-off on the first pass's wires, with their rows in `signoff/pending`.
 - The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use).
-- Hold across the partition boundary in flat timing: on the top's first layout, -67.4 ps at FF from the top's L2 fill registers into bank 7's line buffer, where the east partitions' clock spends 86 ps in the top's branch buffer and 83 ps in the partition's first buffer behind it; the top's own sign-off, which times the partition by its timing view, does not see it. Flat timing has not been run on the later layout.
+- Hold across the partition boundary in flat timing: -42.8 ps at FF on the last layout (-67.4 ps on the old placement's), from the top's registers into bank 7, where the east partitions' clock spends 64 ps in the top's branch buffer and 91 ps in the partition's first buffer behind it; the top's own sign-off, which times the partition by its timing view, does not see it.
 - Port budgets: the bank request inputs use 576 to 704 ps outside their partitions against 540 ps, since the hold repair strings up to six buffers behind each port to meet a minimum input delay of 0 ps at the registers' mean clock arrival; the paths meet setup by 376 ps or more.
-- Clock arrival at the ports and clock slew at the top: the port registers spread up to 82 ps from their mean against 62.5 ps, and 24 to 60 clock pins exceed the 60 ps slew at TT, on the first pass's wires; not yet diagnosed.
+- Clock slew at the top: 59 clock pins exceed the 60 ps limit at TT (256 ps at `sh_rsp_addr[31]`), and 290 pins the 320 ps slew limit at SS, on the first pass's wires; not yet diagnosed. The port registers' clock arrival, 82 ps from its mean on the old placement's layout, passes on the later one.
 - Hold at the top's global route: the top's register tree is eleven buffers deep and clocks its west-end registers about 60 ps after the partitions' registers at FF, so hundreds of hold buffers are needed there.
 - The routed timing round (`make crumhorn_mshr-route-eco`) is kept off the way to the GDS, because its detailed route on the partition went through every tile again as slowly as the first route.
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
@@ -64,7 +64,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
 - Test command: `bash .ci/run`. It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the partition's flow through placement with its floorplan and constraint checks, the top's synthesis, and `signoff run --early` at both levels. Mutants run at the top only, where the draw covers the partition's modules too.
-- `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given).
+- `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says).
 - `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, the top's drop check on the top's sign-off output, and their bad cases.
 - The top's static drop is judged by `scripts/top_ir.py` (`make own-check-ir`) in place of the sign-off command's drop check, whose two items stay open as 'tool:' rows in `signoff/pending`: the command's solver takes each partition's current in at the middle of its full-height supply pins, and so reads 4.24% and 5.31% where the same layout, powers and bumps with the pins cut into 5.4 um pieces read 1.01% and 1.21%; with the pins left whole, the own check reads the command's figures to the digit (runs/09_top_signoff_and_sparser_band.rst).
 - `make model`: the protocol model checks, outside CI.
