@@ -35,7 +35,7 @@ The drop check's solver reports its worst nodes at the centres of the partitions
 
 87% of the partition's current crosses the vias between y = 80 and 100 um, the middle of its 175 um M5 straps: the solver takes a macro's current in at the middle of each of its supply pin shapes, and the partition's pins are those straps, the partition's full height. The partition draws its current along the whole strap, through the 32 M6 straps that cross it. The drop figure therefore measures the top's M6 and M7 straps carrying a whole partition's current into one row, which no layout of the partition does.
 
-``scripts/top_ir.py`` stands in for the check. It takes the sign-off run's layout (``layout/final.def``), its instance powers (``power/instances.tsv``), the partition's power from the partition's run (17.08 mW), and the bumps of the top's configuration, cuts each supply pin of the partition's abstract into 5.4 um pieces (the top's M6 strap pitch), and solves both nets with the kit's sheet resistances (``setRC.tcl`` per um, times each layer's minimum width; M8 and M9, which the kit leaves out, at M7's 0.401 ohm a square). With the pins left whole it reproduces the check's figures to the digit, which is its bad case (``make test-own-checks``):
+``scripts/top_ir.py`` stands in for the check. It takes the sign-off run's layout (``layout/final.def``), its instance powers (``power/instances.tsv``), the partition's power from the partition's run (17.08 mW), and the bumps of the top's configuration, cuts each supply pin of the partition's abstract into 5.4 um pieces (the top's M6 strap pitch), and solves both nets with the kit's sheet resistances (``setRC.tcl`` per um, times each layer's minimum width; M8 and M9, which the kit leaves out, at M7's 0.401 ohm a square). With the pins left whole it reproduces the check's figures to the digit; that is its bad case, now in ``make test-own-checks``, and was seen to fail when run directly with the harness's arguments (the harness as a whole was not run again):
 
 ::
 
