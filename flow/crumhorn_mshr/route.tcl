@@ -24,4 +24,4 @@ set route_hold_margin 10
 # four fifths of the route's time and the five after them the rest. The top's route is capped at eleven passes
 # (-droute_end_iter counts from pass 0 and runs the pass it names), so that it ends with a database, markers and
 # all, within the time of a run.
-set route_end_iter 10
+set route_end_iter 20

@@ -21,11 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "droute: non-default rules taken off $cleared nets"
-# On the 200-row band the first pass took 72 minutes on 12 threads and left 17,822 markers, and the second went
-# slower still over the band's centre. This route stops after its first pass (-droute_end_iter counts from pass 0
-# and runs the pass it names), so that the level reaches its GDS and every sign-off check with the markers it has;
-# the level's cap in its route settings applies again once its band routes in time.
-set route_end_iter 0
+# The passes run up to the level's cap in its route settings. With the rules off, the top's first pass took 24
+# minutes on six threads (run record 09), so that the later passes fit within the time of a run.
 detailed_route -output_drc $build_dir/reports/6_2_drt.rpt -drc_report_iter_step 1 -droute_end_iter $route_end_iter \
     -verbose 1
 write_stage 6_2_drt
