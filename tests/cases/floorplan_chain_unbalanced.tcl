@@ -1,14 +1,5 @@
 # chain 0 starts 200 flops late, so it is short and those flops are on no chain
-proc scan_sink {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [scan_sink [[[$iterm getInst] findITerm Y] getNet]]
-        }
-    }
-}
+source [file join [file dirname [info script]] scan_walk.tcl]
 set block [ord::get_db_block]
 set head [scan_sink [[$block findBTerm {scan_in[0]}] getNet]]
 set input [$head getNet]

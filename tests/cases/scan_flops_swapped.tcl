@@ -1,14 +1,5 @@
 # the 100th and 400th flops of chain 2 trade scan inputs, which closes the flops between them into a loop
-proc scan_sink {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            return [scan_sink [[[$iterm getInst] findITerm Y] getNet]]
-        }
-    }
-}
+source [file join [file dirname [info script]] scan_walk.tcl]
 set sink [scan_sink [[[ord::get_db_block] findBTerm {scan_in[2]}] getNet]]
 for {set i 1} {$i <= 400} {incr i} {
     if {$i == 100} {
