@@ -36,15 +36,18 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_final.stamp
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
-# A timing round on the routed top, with extracted parasitics, then fill again. It is not on the way to the GDS:
-# its detailed route on the partition went through every tile again in pass 0, as slowly as the first route.
+# A timing round on the routed top (flow/lib/route_eco.tcl): driver copies on clock nets over the clock slew limit
+# and slew and capacitance repair on extracted parasitics, then a new route of the whole level with setup and hold
+# repaired on its global routes, fill and timing. It is not on the way to the GDS: on the whole route it left setup
+# at -44.2 ps and hold at -41.5 ps against -35.9 and -1.4 ps without it (run record 10). Its detailed route runs on
+# the route's thread count.
+$(TOP_DIR)/6_3_eco.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/6_3_eco.stamp: FORCE
 	$(call content_stamp,flow/lib/route_eco.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
 
-$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_3_eco.stamp
+$(TOP_DIR)/6_3_eco.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_3_eco.stamp
 	$(call run_openroad,crumhorn_mshr,route_eco)
-
-$(TOP_DIR)/6_3_eco.def $(TOP_DIR)/6_3_eco.v: $(TOP_DIR)/6_3_eco.odb
 
 # Each partition instance takes the partition's routed layout in place of its abstract. The buffer macros inside
 # it have no layout in the kit and stay empty cells.
