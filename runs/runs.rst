@@ -446,3 +446,58 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 09_top_signoff_and_sparser_band
+   * - clock stage cutting leaves over 45 um (scratch)
+     - ``crumhorn_mshr``
+     - hold repair on global routes
+     - -24.0
+     - -29.2
+     - +8.3
+     -
+     -
+     - 30,087
+     - 61.1%
+     - 10_top_full_route_and_routed_round
+   * - whole detailed route, clock rules off
+     - ``crumhorn_mshr``
+     - final
+     - -35.9
+     - -138.4
+     - -1.4
+     -
+     - 0 router markers after 5 passes
+     - 30,019 and fill
+     - 61.1%
+     - 10_top_full_route_and_routed_round
+   * - routed timing round: clock driver copies, new whole route
+     - ``crumhorn_mshr``
+     - round (off the GDS path)
+     - -44.2
+     - -92.6
+     - -41.5
+     -
+     - 0 router markers after 7 passes
+     - 31,569 and fill
+     - 61.2%
+     - 10_top_full_route_and_routed_round
+   * - flat timing, whole route of the top
+     - both
+     - sign-off netlists
+     - -35.9 (SS)
+     -
+     - -42.7 (FF)
+     -
+     -
+     -
+     -
+     - 10_top_full_route_and_routed_round
+   * - sign-off in every mode, whole route
+     - ``crumhorn_mshr``
+     - sign-off
+     - -35.9 (SS)
+     -
+     - -1.4 (FF)
+     -
+     - 0; routing, DRC and LVS pass
+     - 30,019 and fill
+     -
+     - 10_top_full_route_and_routed_round

@@ -21,7 +21,8 @@ set route_hold_margin 10
 
 # detailed route passes
 # The first pass on the 150-row band took two hours on six threads. On the partition, the first three passes took
-# four fifths of the route's time and the five after them the rest. The top's route is capped at eleven passes
+# four fifths of the route's time and the five after them the rest. The top's route is capped at 21 passes
 # (-droute_end_iter counts from pass 0 and runs the pass it names), so that it ends with a database, markers and
-# all, within the time of a run.
+# all, within the time of a run; with the clock tree's spacing rule taken off it ended clean after five (run
+# record 10).
 set route_end_iter 20
