@@ -63,3 +63,8 @@ max = 7
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# outline at RTL freeze: 504.5 by 234.6 um, 2.15 to 1, from the partition's outline at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 118400

@@ -26,3 +26,8 @@ ir_drop_pct = 1.0                 # the partition's share of 3%
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# outline at RTL freeze: 48.006 by 174.96 um, from the placed area at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8400
