@@ -42,5 +42,11 @@ own-check-ir:
 # every bad case of those checks, each expected to fail
 test-own-checks:
 	$(need_databases)
+	@mkdir -p $(OWN_CHECKS_DIR)/cases
+	@DB=$(OWN_CHECK_TOP) TABLE=$(OWN_CHECKS_DIR)/cases/pin_order_swapped.csv REFERENCE=tests/cases/pin_order_swapped.csv \
+		$(OPENROAD) -exit -no_init -threads 1 scripts/pin_order.tcl > $(OWN_CHECKS_DIR)/cases/pin_order_swapped.log 2>&1; \
+		if [ $$? -ne 0 ] && grep -q "differ from" $(OWN_CHECKS_DIR)/cases/pin_order_swapped.log; then \
+			echo "test_own_checks: ok   pin_order_swapped fails: $$(grep -m1 FAIL $(OWN_CHECKS_DIR)/cases/pin_order_swapped.log)"; \
+		else echo "test_own_checks: FAIL pin_order_swapped should fail with 'differ from'"; exit 1; fi
 	OWN_CHECKS_DIR=$(OWN_CHECKS_DIR) TOP_SIGNOFF_DIR=$(TOP_SIGNOFF_DIR) PARTITION_SIGNOFF_DIR=$(PARTITION_SIGNOFF_DIR) \
 		scripts/test_own_checks.sh $(OWN_CHECK_PARTITION) $(OWN_CHECK_TOP)
