@@ -217,7 +217,7 @@ A second round robin takes the eight ``l2rd_`` channels and the configuration an
 L2 response channel
 ~~~~~~~~~~~~~~~~~~~
 
-A response is registered at the east end. A fill beat whose id has no read outstanding, or that arrives during the quiet period, is dropped there and counted. The beat is registered again at the die's centre and then at the partition that its id names, so the 128-bit bus crosses the die in two cycles. A configuration packet goes to the decoder.
+A response is registered at the east end. A fill beat whose id has no read outstanding, or that arrives during the quiet period, is dropped there and counted. The beat is registered again over the pair of partitions that its id names (banks 0 and 1, 2 and 3, and so on), in a stage that loads only on its own banks' beats, and then at the partition, so the 128-bit bus crosses the die in two cycles. The second stage stood once at the die's centre until flat timing of the routed top read 757 to 784 ps from it to the fill inputs of banks 1 and 2, against their 600 ps budget (run record 10); each pair's stage now stands over its partitions. A configuration packet goes to the decoder.
 
 Configuration and BIST
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ Reset
 Clock gates
 ~~~~~~~~~~~
 
-``mshr_clock_gate`` enables the dedicated entries and their subentries, the filter counters, the store masks, the shared entries and their subentries, and at the top also the message input buffers, the granted message and answer registers, the centre fill stage and the L2 read holders. Its test enable is ``scan_en``, so every flop shifts in scan.
+``mshr_clock_gate`` enables the dedicated entries and their subentries, the filter counters, the store masks, the shared entries and their subentries, and at the top also the message input buffers, the granted message and answer registers, each pair's fill stage and the L2 read holders. Its test enable is ``scan_en``, so every flop shifts in scan.
 
 Modes
 -----

@@ -234,9 +234,9 @@ module crumhorn_mshr (
     wire [1:0]    east_fill_beat;
     wire [127:0]  east_fill_data;
     wire [7:0]    l2fill_valid;
-    wire [3:0]    l2fill_line;
-    wire [1:0]    l2fill_beat;
-    wire [127:0]  l2fill_data;
+    wire [15:0]   l2fill_line;
+    wire [7:0]    l2fill_beat;
+    wire [511:0]  l2fill_data;
     wire [15:0]   dropped_beats;
 
     // configuration
@@ -317,9 +317,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[0*34 +: 34]),
         .l2rd_line        (l2rd_line[0*4 +: 4]),
         .l2fill_valid     (l2fill_valid[0]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[3:0]),
+        .l2fill_beat      (l2fill_beat[1:0]),
+        .l2fill_data      (l2fill_data[127:0]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -379,9 +379,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[1*34 +: 34]),
         .l2rd_line        (l2rd_line[1*4 +: 4]),
         .l2fill_valid     (l2fill_valid[1]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[3:0]),
+        .l2fill_beat      (l2fill_beat[1:0]),
+        .l2fill_data      (l2fill_data[127:0]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -441,9 +441,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[2*34 +: 34]),
         .l2rd_line        (l2rd_line[2*4 +: 4]),
         .l2fill_valid     (l2fill_valid[2]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[7:4]),
+        .l2fill_beat      (l2fill_beat[3:2]),
+        .l2fill_data      (l2fill_data[255:128]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -503,9 +503,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[3*34 +: 34]),
         .l2rd_line        (l2rd_line[3*4 +: 4]),
         .l2fill_valid     (l2fill_valid[3]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[7:4]),
+        .l2fill_beat      (l2fill_beat[3:2]),
+        .l2fill_data      (l2fill_data[255:128]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -565,9 +565,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[4*34 +: 34]),
         .l2rd_line        (l2rd_line[4*4 +: 4]),
         .l2fill_valid     (l2fill_valid[4]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[11:8]),
+        .l2fill_beat      (l2fill_beat[5:4]),
+        .l2fill_data      (l2fill_data[383:256]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -627,9 +627,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[5*34 +: 34]),
         .l2rd_line        (l2rd_line[5*4 +: 4]),
         .l2fill_valid     (l2fill_valid[5]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[11:8]),
+        .l2fill_beat      (l2fill_beat[5:4]),
+        .l2fill_data      (l2fill_data[383:256]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -689,9 +689,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[6*34 +: 34]),
         .l2rd_line        (l2rd_line[6*4 +: 4]),
         .l2fill_valid     (l2fill_valid[6]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[15:12]),
+        .l2fill_beat      (l2fill_beat[7:6]),
+        .l2fill_data      (l2fill_data[511:384]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -751,9 +751,9 @@ module crumhorn_mshr (
         .l2rd_addr        (l2rd_addr[7*34 +: 34]),
         .l2rd_line        (l2rd_line[7*4 +: 4]),
         .l2fill_valid     (l2fill_valid[7]),
-        .l2fill_line      (l2fill_line),
-        .l2fill_beat      (l2fill_beat),
-        .l2fill_data      (l2fill_data),
+        .l2fill_line      (l2fill_line[15:12]),
+        .l2fill_beat      (l2fill_beat[7:6]),
+        .l2fill_data      (l2fill_data[511:384]),
         .bist_mode        (bist_mode),
         .bist_wr          (bist_wr),
         .bist_rd          (bist_rd),
@@ -865,20 +865,34 @@ module crumhorn_mshr (
         .reads_outstanding (reads_outstanding)
     );
 
-    // fill beats cross the die in two cycles, this stage at its centre
-    mshr_fill_retime u_fill_centre (
-        .clk               (clk),
-        .reset_n           (reset_n),
-        .scan_en           (scan_en),
-        .in_valid          (east_fill_valid),
-        .in_line           (east_fill_line),
-        .in_beat           (east_fill_beat),
-        .in_data           (east_fill_data),
-        .out_valid         (l2fill_valid),
-        .out_line          (l2fill_line),
-        .out_beat          (l2fill_beat),
-        .out_data          (l2fill_data)
-    );
+    // fill beats cross the die in two cycles
+    // The second stage stands over each pair of partitions, so that the 128-bit bus crosses the die from the east
+    // end in one cycle and reaches every partition's pins within its port budget. Each pair's stage loads only on
+    // its own banks' beats, which also keeps synthesis from merging the four copies.
+    genvar pair;
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : gen_fill_pair
+            // verilator lint_off UNUSEDSIGNAL
+            wire [7:0] pair_valid;
+            // verilator lint_on UNUSEDSIGNAL
+
+            mshr_fill_retime u_fill_retime (
+                .clk               (clk),
+                .reset_n           (reset_n),
+                .scan_en           (scan_en),
+                .in_valid          (east_fill_valid & (8'b11 << (2 * pair))),
+                .in_line           (east_fill_line),
+                .in_beat           (east_fill_beat),
+                .in_data           (east_fill_data),
+                .out_valid         (pair_valid),
+                .out_line          (l2fill_line[pair*4 +: 4]),
+                .out_beat          (l2fill_beat[pair*2 +: 2]),
+                .out_data          (l2fill_data[pair*128 +: 128])
+            );
+
+            assign l2fill_valid[pair*2 +: 2] = pair_valid[pair*2 +: 2];
+        end
+    endgenerate
 
     // configuration and memory test
     mshr_config u_config (
