@@ -111,11 +111,12 @@ module crumhorn_mshr_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
+    event cycle_done;
+
     // one cycle: outputs are read and inputs driven at the falling edge
-    task automatic tick();
+    always @(negedge clk) begin : cycle
         bit ready_now;
         l2_transfer_t response;
-        @(negedge clk);
         model.now++;
         model.advance_phase();
         ready_log[model.now % 1024] = req_ready;
@@ -180,6 +181,13 @@ module crumhorn_mshr_tb;
             model.error(-1, "watchdog: no progress with misses outstanding");
             finish_run();
         end
+        -> cycle_done;
+    end
+
+    // Keep the cycle's work in the process above and let tick only wait for it, because Verilator copies a task
+    // that waits on the clock into every place that calls it.
+    task automatic tick();
+        @(cycle_done);
     endtask
 
     // port activity of a window of cycles, for diagnosis
