@@ -30,6 +30,10 @@ module crumhorn_mshr_tb;
     localparam int VICTIM = DEDICATED_ENTRIES - 1;
     localparam int DISPLACING = DEDICATED_ENTRIES;
 
+    // a beat sent on the response channel is registered at the east end, the centre and the partition, and is
+    // written in the third cycle after
+    localparam int FILL_WRITE_DELAY = 3;
+
     real    period_ns;
     string  test_name;
     longint seed;
@@ -602,6 +606,92 @@ module crumhorn_mshr_tb;
             tick();
         foreach (stream[i])
             release_line(stream[i], 2 + i, 1);
+        wait_idle(2000);
+
+        // the victim's first beat, then its last, written in the cycle of the displacement
+        beat_at_displacement(6, 0);
+        beat_at_displacement(7, 3);
+    endtask
+
+    // One beat of the victim is written in the cycle in which a store to a new line displaces the victim's entry.
+    // The store is decided in the cycle after its acceptance, so the beat is sent two cycles before the store is
+    // accepted. The coincidence is checked from the cycles seen at the ports.
+    task automatic beat_at_displacement(int k, int slot);
+        logic [33:0] lines[DEDICATED_ENTRIES];
+        logic [33:0] victim;
+        logic [33:0] newcomer;
+        l2_read victim_read;
+        miss displacing;
+        miss probe;
+        longint start;
+        longint write_cycle;
+        longint displace_cycle;
+        int waited;
+
+        // three entries of four loads, which cannot be victims, and a store-only victim, every beat held
+        wait_idle(2000);
+        foreach (lines[i]) begin
+            lines[i] = model.fresh_line(k);
+            set_policy(lines[i], 1'b1, 1'b0, 4, 30, 1'b1);
+        end
+        victim = lines[VICTIM];
+        for (int i = 0; i < VICTIM; i++)
+            for (int j = 0; j < SHARED_SUBENTRIES; j++)
+                void'(load(k, lines[i], 8 * j, 3));
+        void'(store(k, victim, 16, 3));
+        while (model.banks[k].pending.size() > 0 || model.banks[k].present.size() > 0)
+            tick();
+        foreach (lines[i])
+            while (!read_seen(lines[i]))
+                tick();
+        run_cycles(8);
+
+        // the victim's beats ahead of the one under test
+        victim_read = find_read(victim);
+        victim_read.hold_all = 0;
+        victim_read.hold_last = 0;
+        for (int i = 0; i < 4; i++)
+            victim_read.release_cycle[i] = i < slot ? model.now + 1 + i : model.now + 100;
+        run_cycles(slot + 4);
+
+        // the beat, then the store that displaces its line
+        start = model.now;
+        victim_read.release_cycle[slot] = start + 1;
+        run_cycles(2);
+        newcomer = model.fresh_line(k);
+        displacing = store(k, newcomer, 8, 3);
+        displacing.directed = EXPECT_TAKEN;
+        displacing.directed_latency = 2;
+        if (slot == 3)
+            probe = load(k, victim, 40, 3);
+        wait_decided(displacing, 20);
+
+        write_cycle = victim_read.sent_cycle[slot] + FILL_WRITE_DELAY;
+        displace_cycle = displacing.accept_cycle + 1;
+        $display("bank %0d: beat %0d of line %h written in cycle %0d, displaced by a store to line %h in cycle %0d",
+                 k, victim_read.order[slot], victim, write_cycle, newcomer, displace_cycle);
+        if (victim_read.sent_cycle[slot] < 0 || displacing.accept_cycle < 0 || write_cycle != displace_cycle)
+            model.error(k, $sformatf("beat %0d of the victim is written in cycle %0d and its entry displaced in cycle %0d, not in one cycle",
+                                     victim_read.order[slot], write_cycle, displace_cycle));
+
+        // The new line must be read, and a load finds the victim in the shared file. After its last beat the
+        // victim completes at once, so that load goes right behind the store and its outcome is left open.
+        waited = 0;
+        while (!read_seen(newcomer) && waited < 40) begin
+            tick();
+            waited++;
+        end
+        if (!read_seen(newcomer))
+            model.error(k, $sformatf("line %h took the displaced entry and was never read", newcomer));
+        if (slot < 3) begin
+            probe = load(k, victim, 40, 3);
+            probe.directed = EXPECT_TAKEN;
+            probe.directed_latency = SEARCH_CYCLES;
+        end
+        wait_decided(probe, 100);
+
+        foreach (lines[i])
+            release_line(lines[i], 2 + i, 1);
         wait_idle(2000);
     endtask
 

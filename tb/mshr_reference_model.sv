@@ -192,6 +192,7 @@ package mshr_reference_pkg;
         int          order[4];
         longint      release_cycle[4];
         bit          sent[4];
+        longint      sent_cycle[4];
         int          sent_count;
         bit          hold_all;
         bit          hold_last;
@@ -208,6 +209,7 @@ package mshr_reference_pkg;
                 order[i] = i;
                 release_cycle[i] = 0;
                 sent[i] = 0;
+                sent_cycle[i] = -1;
             end
         endfunction
     endclass
@@ -1110,6 +1112,7 @@ package mshr_reference_pkg;
             t.beat = 2'(best.order[best_slot]);
             t.data = l2_line(best.line) >> (128 * best.order[best_slot]);
             best.sent[best_slot] = 1;
+            best.sent_cycle[best_slot] = now;
             best.sent_count++;
             if (best.fetch != null && !best.stale) begin
                 best.fetch.beats_sent = best.sent_count;
