@@ -36,6 +36,7 @@ $(HANDOFF_DIR)/crumhorn_mshr/pin_order.stamp: $(BUILD_ROOT)/crumhorn_mshr/6_fina
 	$(call content_stamp,$(pin_order_inputs))
 
 $(HANDOFF_DIR)/crumhorn_mshr/pin_order.csv: $(HANDOFF_DIR)/crumhorn_mshr/pin_order.stamp $(BUILD_ROOT)/crumhorn_mshr/6_final.odb
+	@rm -f $@
 	DB=$(BUILD_ROOT)/crumhorn_mshr/6_final.odb TABLE=$@.new REFERENCE=doc/pin_order.csv \
 		$(OPENROAD) -exit -no_init -threads 1 scripts/pin_order.tcl > $(@D)/logs/pin_order.log 2>&1 \
 		|| { tail -5 $(@D)/logs/pin_order.log; exit 1; }
