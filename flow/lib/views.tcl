@@ -14,9 +14,11 @@ set ::clock_tree_built [expr {[string match 6_* $view_source]}]
 set ::env(MODE) func
 read_sdc $flow_dir/../constraints/${design}_views.sdc
 source $setrc_tcl
+# An extraction in a session of one corner left every net without wire capacitance in the views (the partition's
+# bist_clear at 0 fF against 0.96 fF, setup at SS read 212 ps where the SPEF gives 56 ps), so the final stage's
+# SPEF is read instead.
 if {$view_source eq "6_final"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    read_spef $build_dir/6_final.spef
 } else {
     estimate_parasitics -placement
 }
