@@ -30,8 +30,8 @@ module crumhorn_mshr_tb;
     localparam int VICTIM = DEDICATED_ENTRIES - 1;
     localparam int DISPLACING = DEDICATED_ENTRIES;
 
-    // a beat sent on the response channel is registered at the east end, the centre and the partition, and is
-    // written in the third cycle after
+    // a beat sent on the response channel is registered at the east end, over its pair of partitions and in its
+    // partition, and is written in the third cycle after
     localparam int FILL_WRITE_DELAY = 3;
 
     real    period_ns;
