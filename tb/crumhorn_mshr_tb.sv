@@ -608,8 +608,10 @@ module crumhorn_mshr_tb;
             release_line(stream[i], 2 + i, 1);
         wait_idle(2000);
 
-        // the victim's first beat, then its last, written in the cycle of the displacement
+        // each beat of a victim in turn, written in the cycle of the displacement
         beat_at_displacement(6, 0);
+        beat_at_displacement(4, 1);
+        beat_at_displacement(5, 2);
         beat_at_displacement(7, 3);
     endtask
 
