@@ -60,7 +60,7 @@ Runs
      - Twelve bursts, each from an idle unit. In a burst every bank presents a miss in each of 32 cycles, to at most ``DEDICATED_ENTRIES`` new lines, with at most half stores and at most eight loads a line. The L2 answers in 40 to 100 cycles with random order and gaps. Prints ``accept_rate``
      -
    * - ``+test=shared``
-     - A bank fills its dedicated file with lines of four loads and one store-only line, and a new line displaces the store-only line. A load to another line is decided in two cycles and a load to the victim by a search, whose latency is printed as ``shared_answer_cycles`` and must be 7, with ``req_ready`` low while it waits. A store joins through the shared file, loads fill the shared entry, and the next load is replayed in seven cycles. Two further banks present stores and loads every cycle to their displaced lines while these complete. A strided stream of new lines enters a full file in a third bank, beats of the victims arriving meanwhile, and prints ``strided_accept_rate``. The first four displacements must be taken, and a new line with all 16 buffer lines in use is replayed. Last, in banks 6, 4, 5 and 7, beat 0, 1, 2 and 3 of a victim is written in the cycle of the victim's displacement
+     - A bank fills its dedicated file with lines of four loads and one store-only line, and a new line displaces the store-only line. A load to another line is decided in two cycles and a load to the victim by a search, whose latency is printed as ``shared_answer_cycles`` and must be 7, with ``req_ready`` low while it waits. A store joins through the shared file, loads fill the shared entry, and the next load is replayed in seven cycles. Two further banks present stores and loads every cycle to their displaced lines while these complete. A strided stream of new lines enters a full file in a third bank, beats of the victims arriving meanwhile, and prints ``strided_accept_rate``. The first four displacements must be taken, and a new line with all 16 buffer lines in use is replayed. Last, in banks 6, 4, 5 and 7, beat 0, 1, 2 and 3 of a victim is written in the cycle of the victim's displacement, and in bank 1 beat 0 meets a displacement made after a search answered miss
      - R1, R3, R4, R5
    * - ``+test=search``
      - Every bank displaces a line, once the lines of the reset's first misses have completed, so that no other message reaches the arbiter. A lone search from bank 3 is answered in seven cycles. All eight banks then search in one cycle, each with a load held behind its search, and the answers must follow the round robin from bank 4: bank 4 in 7 cycles, bank 5 in 8, and so on to bank 3 in 14. A load is then held behind a search while its own line's fourth beat arrives, at a different phase in each bank. The victims complete while stores and loads keep searching for them
@@ -119,11 +119,13 @@ Figures
 Beat in the cycle of a displacement
 -----------------------------------
 
-The first version of the pipeline model lost a line when a fill beat arrived in the cycle that displaced its entry (Crumhorn-MSHR protocol model checks, Findings). The last step of the shared run makes that cycle happen at a fixed time, four times: with the victim's beat 0 in bank 6, beat 1 in bank 4, beat 2 in bank 5 and beat 3 in bank 7. Three lines with four loads each, which cannot be victims, and one line with a single store fill the dedicated file, and the L2 model holds all their beats. The victim's earlier beats are sent first. The beat under test is then sent in cycle T + 1 and a store to a new line is presented in cycle T + 3. A beat is registered at the east end, over its pair of partitions and in its partition, and is written in the third cycle after it is sent (specification, L2 response channel). A miss is decided inside the partition in the cycle after its acceptance, and the decision reaches the port one cycle later. The beat is therefore written, and the store displaces the victim, in cycle T + 4.
+The first version of the pipeline model lost a line when a fill beat arrived in the cycle that displaced its entry (Crumhorn-MSHR protocol model checks, Findings). The last step of the shared run makes that cycle happen at a fixed time, five times: with the victim's beat 0 in bank 6, beat 1 in bank 4, beat 2 in bank 5 and beat 3 in bank 7, and with beat 0 in bank 1 where the displacement follows a search. Three lines with four loads each, which cannot be victims, and one line with a single store fill the dedicated file, and the L2 model holds all their beats. The victim's earlier beats are sent first. The beat under test is then sent in cycle T + 1 and a store to a new line is presented in cycle T + 3. A beat is registered at the east end, over its pair of partitions and in its partition, and is written in the third cycle after it is sent (specification, L2 response channel). A miss is decided inside the partition in the cycle after its acceptance, and the decision reaches the port one cycle later. The beat is therefore written, and the store displaces the victim, in cycle T + 4.
 
-The bench checks the coincidence from the cycles seen at the ports. The beat's write cycle, three cycles after it was sent, must equal the store's decision cycle inside the partition, one cycle after its acceptance, and the store must be taken at the port two cycles after its acceptance, or the run fails. A store held back by ``req_ready`` or a beat that the L2 model sends late therefore fails the run instead of passing without the coincidence. After the displacement the new line's L2 read must be sent within 40 cycles, since that read was what the model's counterexample lost. In banks 6, 4 and 5 a load to the victim must then be taken through the shared file in seven cycles. In bank 7 the victim completes at once, so a load to it goes right behind the store and its outcome is left open. The data of both lines is checked as in every run.
+In bank 1 a store to another line first displaces the store-only line, which stays in the shared file as a decoy, and the line of that store becomes the victim. The new line is chosen to share both filter indices with the decoy, so it searches, the shared file answers miss, and the new line displaces the victim in the cycle in which the answer arrives, six cycles after its acceptance. The store is still presented in cycle T + 3, and the beat is sent in cycle T + 6.
 
-The bad case ``tests/cases/bench_beat_late.patch`` sends the beat one cycle later. ``tb/bench_bad_case.sh`` builds the bench on a copy with a patch applied, runs one test, and passes only when the run ends in ``BENCH FAIL`` with a given message. ``.ci/run`` runs it on every landing. Run as ``tb/bench_bad_case.sh -j 4 -o FOLDER tests/cases/bench_beat_late.patch "not in one cycle" +test=shared``, the patched run failed in all four banks:
+The bench checks the coincidence from the cycles seen at the ports. The beat's write cycle, three cycles after it was sent, must equal the store's decision cycle inside the partition, one cycle before its decision at the port, and the store must be taken at the port two cycles after its acceptance (seven after a search), or the run fails. A store held back by ``req_ready`` or a beat that the L2 model sends late therefore fails the run instead of passing without the coincidence. After the displacement the new line's L2 read must be sent within 40 cycles, since that read was what the model's counterexample lost. In banks 6, 4, 5 and 1 a load to the victim must then be taken through the shared file in seven cycles. In bank 7 the victim completes at once, so a load to it goes right behind the store and its outcome is left open. The data of both lines is checked as in every run.
+
+The bad case ``tests/cases/bench_beat_late.patch`` sends the beat one cycle later. ``tb/bench_bad_case.sh`` builds the bench on a copy with a patch applied, runs one test, and passes only when the run ends in ``BENCH FAIL`` with a given message. ``.ci/run`` runs it on every landing. Run as ``tb/bench_bad_case.sh -j 4 -o FOLDER tests/cases/bench_beat_late.patch "not in one cycle" +test=shared``, the patched run failed in all five banks:
 
 .. code-block:: text
 
@@ -131,8 +133,9 @@ The bad case ``tests/cases/bench_beat_late.patch`` sends the beat one cycle late
    BENCH FAIL cycle 1198 bank 4: beat 1 of the victim is written in cycle 1198 and its entry displaced in cycle 1197, not in one cycle
    BENCH FAIL cycle 1354 bank 5: beat 2 of the victim is written in cycle 1354 and its entry displaced in cycle 1353, not in one cycle
    BENCH FAIL cycle 1511 bank 7: beat 3 of the victim is written in cycle 1511 and its entry displaced in cycle 1510, not in one cycle
+   BENCH FAIL cycle 1670 bank 1: beat 0 of the victim is written in cycle 1670 and its entry displaced in cycle 1669, not in one cycle
 
-With the step's first two passes (banks 6 and 7), the same script and a patch that changes only a comment built the bench, saw ``BENCH PASS`` and returned a failure.
+The same script with a patch that changes only a comment built the bench, saw ``BENCH PASS`` and returned a failure.
 
 Planted faults
 --------------
@@ -261,14 +264,14 @@ Weak checks
 - The coincidence step of the shared run takes the beat's write cycle from the three fill registers, because the bench does not look inside the unit. A partition that wrote beats a cycle later while every port kept its timing would pass the step without the coincidence.
 - ``req_ready`` low is not flagged in a bank while the model lists a displaced line of that bank, which lasts until 64 cycles after the line retires, nor within 40 cycles of an acceptance that may search. A probe on a copy of the RTL held ``req_ready`` low in the cycle after every acceptance while a buffer line of the bank was marked displaced. The shared and search runs, which displace lines in every bank they use, passed with it, and so did every other run except three. The filter run and both random runs failed with the check's own message (req_ready low with no search, store queue, replay, reset or test to hold it), so the fault was seen only where the check was not held off.
 - ``strided_accept_rate`` has no bound, so a bank that takes new lines into a full file more slowly still passes. With the probe above it fell from 0.522 to 0.462.
-- Only a store-only victim meets a beat at its displacement at a known cycle, and only where the displacement comes from a fresh decision. A victim holding loads, and a displacement made after a search answered miss, meet a beat only by chance in the random runs.
+- Only a store-only victim meets a beat at its displacement at a known cycle. A victim that holds loads, whose subentries go into the displace message, meets a beat there only by chance in the random runs.
 
 Build time
 ----------
 
 Verilator copies a task into every place that calls it, and a task that waits on the clock is copied with its whole body. While ``tick`` held the cycle's work (sampling and driving the eight banks, the model's updates and the trace), its 213 calls made the initial process one C++ function of 218,000 lines (21 MB of source), and that one file set the bench's compile time. The cycle's work now runs in an ``always @(negedge clk)`` block that triggers an event, and ``tick`` waits for the event, so the work stands once and the largest file is 3 MB. The order of events within a cycle is unchanged, and every run prints the same figures as before (``accept_rate`` 1.000, ``shared_answer_cycles`` 7, ``strided_accept_rate`` 0.522, ``bist_cycles`` 3058).
 
-The figures below were measured on a build machine that other jobs were using at the time, one run at a time except the two partition runs, which ran side by side on two threads each. Before is commit b1f62e7, and after is the bench with the change and the shared run's new step, then with two of its four passes. Build times are taken from the sign-off command's own files (its command file, build log and the built binary).
+The figures below were measured on a build machine that other jobs were using at the time, one run at a time except the two partition runs, which ran side by side on two threads each. Before is commit b1f62e7, and after is the bench with the change and the shared run's new step, then with two of its five passes. Build times are taken from the sign-off command's own files (its command file, build log and the built binary).
 
 .. list-table:: Bench build and CI steps, before and after
    :header-rows: 1

@@ -608,23 +608,28 @@ module crumhorn_mshr_tb;
             release_line(stream[i], 2 + i, 1);
         wait_idle(2000);
 
-        // each beat of a victim in turn, written in the cycle of the displacement
-        beat_at_displacement(6, 0);
-        beat_at_displacement(4, 1);
-        beat_at_displacement(5, 2);
-        beat_at_displacement(7, 3);
+        // each beat of a victim in turn, written in the cycle of the displacement, then beat 0 again where a
+        // search answered miss makes the displacement
+        beat_at_displacement(6, 0, 1'b0);
+        beat_at_displacement(4, 1, 1'b0);
+        beat_at_displacement(5, 2, 1'b0);
+        beat_at_displacement(7, 3, 1'b0);
+        beat_at_displacement(1, 0, 1'b1);
     endtask
 
     // One beat of the victim is written in the cycle in which a store to a new line displaces the victim's entry.
-    // The store is decided in the cycle after its acceptance, so the beat is sent two cycles before the store is
-    // accepted. The coincidence is checked from the cycles seen at the ports.
-    task automatic beat_at_displacement(int k, int slot);
+    // The store is decided inside the partition one cycle before its decision reaches the port, two cycles after
+    // its acceptance, or seven after a search. The coincidence is checked from the cycles seen at the ports.
+    task automatic beat_at_displacement(int k, int slot, bit after_search);
         logic [33:0] lines[DEDICATED_ENTRIES];
         logic [33:0] victim;
+        logic [33:0] decoy;
         logic [33:0] newcomer;
         l2_read victim_read;
+        miss first;
         miss displacing;
         miss probe;
+        int latency;
         longint start;
         longint write_cycle;
         longint displace_cycle;
@@ -648,6 +653,21 @@ module crumhorn_mshr_tb;
                 tick();
         run_cycles(8);
 
+        // For a displacement after a search, the first victim goes to the shared file as a decoy whose filter
+        // indices the new line shares, so that the search answers miss. The store that displaced it is the victim.
+        decoy = victim;
+        if (after_search) begin
+            victim = model.fresh_line(k);
+            set_policy(victim, 1'b1, 1'b0, 4, 30, 1'b1);
+            first = store(k, victim, 16, 3);
+            first.directed = EXPECT_TAKEN;
+            first.directed_latency = 2;
+            wait_decided(first, 20);
+            while (!read_seen(victim))
+                tick();
+            run_cycles(8);
+        end
+
         // the victim's beats ahead of the one under test
         victim_read = find_read(victim);
         victim_read.hold_all = 0;
@@ -656,23 +676,24 @@ module crumhorn_mshr_tb;
             victim_read.release_cycle[i] = i < slot ? model.now + 1 + i : model.now + 100;
         run_cycles(slot + 4);
 
-        // the beat, then the store that displaces its line
+        // the beat, and the store that displaces its line, accepted in cycle start + 3
+        latency = after_search ? SEARCH_CYCLES : 2;
+        newcomer = after_search ? line_with_indices(k, filter_index0(decoy), filter_index1(decoy)) : model.fresh_line(k);
         start = model.now;
-        victim_read.release_cycle[slot] = start + 1;
+        victim_read.release_cycle[slot] = start + 3 + latency - 1 - FILL_WRITE_DELAY;
         run_cycles(2);
-        newcomer = model.fresh_line(k);
         displacing = store(k, newcomer, 8, 3);
         displacing.directed = EXPECT_TAKEN;
-        displacing.directed_latency = 2;
+        displacing.directed_latency = latency;
         if (slot == 3)
             probe = load(k, victim, 40, 3);
         wait_decided(displacing, 20);
 
         write_cycle = victim_read.sent_cycle[slot] + FILL_WRITE_DELAY;
-        displace_cycle = displacing.accept_cycle + 1;
-        $display("bank %0d: beat %0d of line %h written in cycle %0d, displaced by a store to line %h in cycle %0d",
-                 k, victim_read.order[slot], victim, write_cycle, newcomer, displace_cycle);
-        if (victim_read.sent_cycle[slot] < 0 || displacing.accept_cycle < 0 || write_cycle != displace_cycle)
+        displace_cycle = displacing.decision_cycle - 1;
+        $display("bank %0d: beat %0d of line %h written in cycle %0d, displaced by a store to line %h in cycle %0d, %0d cycles after its acceptance",
+                 k, victim_read.order[slot], victim, write_cycle, newcomer, displace_cycle, displace_cycle - displacing.accept_cycle);
+        if (victim_read.sent_cycle[slot] < 0 || displacing.decision_cycle < 0 || write_cycle != displace_cycle)
             model.error(k, $sformatf("beat %0d of the victim is written in cycle %0d and its entry displaced in cycle %0d, not in one cycle",
                                      victim_read.order[slot], write_cycle, displace_cycle));
 
@@ -694,6 +715,8 @@ module crumhorn_mshr_tb;
 
         foreach (lines[i])
             release_line(lines[i], 2 + i, 1);
+        if (after_search)
+            release_line(victim, 6, 1);
         wait_idle(2000);
     endtask
 
