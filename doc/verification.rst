@@ -271,7 +271,7 @@ Build time
 
 Verilator copies a task into every place that calls it, and a task that waits on the clock is copied with its whole body. While ``tick`` held the cycle's work (sampling and driving the eight banks, the model's updates and the trace), its 213 calls made the initial process one C++ function of 218,000 lines (21 MB of source), and that one file set the bench's compile time. The cycle's work now runs in an ``always @(negedge clk)`` block that triggers an event, and ``tick`` waits for the event, so the work stands once and the largest file is 3 MB. The order of events within a cycle is unchanged, and every run prints the same figures as before (``accept_rate`` 1.000, ``shared_answer_cycles`` 7, ``strided_accept_rate`` 0.522, ``bist_cycles`` 3058).
 
-The figures below were measured on a build machine that other jobs were using at the time, one run at a time except the two partition runs, which ran side by side on two threads each. Before is commit b1f62e7, and after is the bench with the change and the shared run's new step, then with two of its five passes. Build times are taken from the sign-off command's own files (its command file, build log and the built binary).
+The figures below were measured on a build machine that other jobs were using at the time, one run at a time except the two partition runs, which ran side by side on two threads each. Before is commit b1f62e7, and after is the bench with the change and the first two passes of the shared run's new step (four passes for the bad case's row). Build times are taken from the sign-off command's own files (its command file, build log and the built binary).
 
 .. list-table:: Bench build and CI steps, before and after
    :header-rows: 1
@@ -305,4 +305,6 @@ The figures below were measured on a build machine that other jobs were using at
      - none
      - 44 s
 
-In the CI run of commit c5c2e49 the top's function step took 1,515 s and the partition's 720 s, one after the other, while the flow steps took 1,223 s beside them. ``.ci/run`` now runs three chains side by side on at most 14 threads: the top's function step alone, the partition's function step followed by the reset checks, the bench's bad case, the top's synthesis and the top's early check (now on two threads), and the partition's flow followed by its early check. The longest chain is the top's function step. Scaled by that CI run's ratio to the before figure above (1,515 s against 1,192 s), it comes to about 1,020 s, and the partition's flow chain took 900 s in that run, so a whole run is expected to take about 17 minutes. This is an estimate. ``.ci/run`` was not run end to end, because it needs the whole machine, and its flow steps were not run again.
+The after figures were repeated with the final bench, all five passes of the shared run's step in place, while the machine was busier. The top's function step took 943 s (its bench's C++ compile 116 s), with 28 of 30 mutants, 20 of 20 and 100% of lines and branches, and the partition's took 210 s beside a run of the bad case on two threads (57 s).
+
+In the CI run of commit c5c2e49 the top's function step took 1,515 s and the partition's 720 s, one after the other, while the flow steps took 1,223 s beside them. ``.ci/run`` now runs three chains side by side on at most 14 threads: the top's function step alone, the partition's function step followed by the reset checks, the bench's bad case, the top's synthesis and the top's early check (now on two threads), and the partition's flow followed by its early check. The longest chain is the top's function step. Scaled by that CI run's ratio to the before figure above (1,515 s against 1,192 s), the two after figures come to about 1,020 s and 1,200 s. The partition's flow chain took 900 s in that run, so a whole run is expected to take 17 to 20 minutes. This is an estimate. ``.ci/run`` was not run end to end, because it needs the whole machine, and its flow steps were not run again.

@@ -654,7 +654,8 @@ module crumhorn_mshr_tb;
         run_cycles(8);
 
         // For a displacement after a search, the first victim goes to the shared file as a decoy whose filter
-        // indices the new line shares, so that the search answers miss. The store that displaced it is the victim.
+        // indices the new line shares, so that the search answers miss. The line of the store that displaced it
+        // is the victim.
         decoy = victim;
         if (after_search) begin
             victim = model.fresh_line(k);
