@@ -1,8 +1,9 @@
 # partition clock pins held off the tree
-# With the partitions on the clock net, the tree builder put them and the clock gates on one early tree and delayed
-# only the ungated registers to the partitions' insertion delay, which left gated and ungated registers about 250 ps
-# apart. The partitions get a branch of their own instead, built below.
+# Each partition gets a driver of its own at its clock pin, on a trunk built below, so that the tree builder does
+# not put the partitions and the clock gates on one early tree.
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row [expr {round($row_height * $dbu)}]
 set partition_pins {}
 foreach partition [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
         [query_masters $partition_master]] {
@@ -11,55 +12,96 @@ foreach partition [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 
     $iterm disconnect
 }
 
-# clock tree of the top's registers
-# Clock wires are estimated on M5 and M6, where the north band routes its tree, instead of the platform's 51 ohm/um
-# average. The tree is built of LVT buffers up to x12. With insertion delays the gated registers span 90 ps at SS
-# (p10 to p90 463 to 505 ps); without them the clock gates joined the registers' tree, and the gated registers
-# spread over 240 ps.
-set_wire_rc -clock -layers {M5 M6}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
-repair_clock_nets
-
-# partition branch
-# One buffer under the clock pin drives two more, each over the middle of the four western or eastern partitions,
-# which feed the partitions' clock pins at the middle of their north edges.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set port_net [[$block findBTerm $clock_port] getNet]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set root [odb::dbInst_create $block $buffer_master clkbuf_partitions]
-$root setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {[$core yMax] - 3 * round($row_height * $dbu)}]
-$root setPlacementStatus PLACED
-[$root findITerm A] connect $port_net
-set trunk [odb::dbNet_create $block clknet_partitions]
-$trunk setSigType CLOCK
-[$root findITerm Y] connect $trunk
-set partition_box [[[lindex $partition_pins 0] getInst] getBBox]
-set groups [list [lrange $partition_pins 0 3] [lrange $partition_pins 4 7]]
-foreach group $groups side {west east} {
+# top's clock sinks by placement region
+# Registers and clock gates of one region share a tap. Those of no region, the shared file and the arbiter's output
+# among them, share one at the centre of the band.
+proc centre {iterms} {
     set x 0
-    foreach iterm $group {
+    set y 0
+    foreach iterm $iterms {
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / double([llength $group])}]
+        set x [expr {$x + $pin_x / double([llength $iterms])}]
+        set y [expr {$y + $pin_y / double([llength $iterms])}]
     }
-    set branch [odb::dbInst_create $block $buffer_master clkbuf_partitions_$side]
-    $branch setLocation [expr {round($x)}] [expr {[$partition_box yMax] + 2 * round($row_height * $dbu)}]
-    $branch setPlacementStatus PLACED
-    [$branch findITerm A] connect $trunk
-    set net [odb::dbNet_create $block clknet_partitions_$side]
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+set port_net [[$block findBTerm $clock_port] getNet]
+set tap_sinks {}
+foreach iterm [$port_net getITerms] {
+    set group [[$iterm getInst] getGroup]
+    dict lappend tap_sinks [expr {$group eq "NULL" ? "centre" : [$group getName]}] $iterm
+}
+
+# clock trunk
+# From a root buffer under the clock pin, one driver over the middle of each half of the partitions' row feeds a
+# driver at each partition's clock pin. Each of those drives its partition and the taps of the top's regions
+# nearest to it. Their nets are inner nets of the tree, so they route on the clock layers (M6 and M7).
+proc clock_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+    $buffer setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
-    [$branch findITerm Y] connect $net
-    foreach iterm $group {
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+set core [$block getCoreArea]
+set clock_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set root_net [clock_buffer root BUFx24_ASAP7_75t_L [$clock_box xMin] [expr {[$core yMax] - 3 * $row}] $port_net]
+foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clkbuf_root"} {
+        $iterm disconnect
+    }
+}
+set partition_top [[[lindex $partition_pins 0] getInst] getBBox]
+set partition_top [$partition_top yMax]
+set pin_nets {}
+foreach half [list [lrange $partition_pins 0 3] [lrange $partition_pins 4 7]] side {west east} {
+    lassign [centre $half] x y
+    set half_net [clock_buffer $side BUFx16f_ASAP7_75t_L $x [expr {$partition_top + 12 * $row}] $root_net]
+    foreach iterm $half {
+        regexp {([0-9]+)$} [[$iterm getInst] getName] -> bank
+        lassign [$iterm getAvgXY] found x y
+        set net [clock_buffer partition$bank BUFx12_ASAP7_75t_L $x [expr {$partition_top + $row}] $half_net]
         $iterm connect $net
+        lappend pin_nets [list $x $net]
     }
 }
 
-# ungated leaves against the gated registers
-# The tree balances the clock gates' inputs against the ungated registers, so registers behind a gate arrive a gate
-# and its subtree later, about 60 ps at SS. Each ungated leaf more than 15 ps ahead of the gated registers' median
-# is delayed by buffers in front of its driver, so that functional paths between them need no hold buffers.
+# taps of the top's regions, each below the partition driver nearest to it
+set tap_nets {}
+dict for {name iterms} $tap_sinks {
+    lassign [centre $iterms] x y
+    set nearest [lindex [lsort -real -index 0 [lmap pin $pin_nets {list [expr {abs([lindex $pin 0] - $x)}] [lindex $pin 1]}]] 0 1]
+    set net [clock_buffer tap_$name BUFx12_ASAP7_75t_L $x $y $nearest]
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lappend tap_nets $net
+    puts "cts: tap $name with [llength $iterms] sinks at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+}
+
+# local trees below the taps and the clock gates
+# Clock wires are estimated on M6 and M7, where the trunk routes. Leaves are kept within about 30 um, so that they
+# meet the clock slew limit on the signal layers, where the global router puts them.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend gated_nets $net
+        }
+    }
+}
+set_wire_rc -clock -layers {M6 M7}
+clock_tree_synthesis -clk_nets [join [lmap net [concat $tap_nets $gated_nets] {$net getName}]] \
+    -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_max_diameter 25
+repair_clock_nets
+
+# clock arrivals
 proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -68,111 +110,149 @@ proc leaf_driver {net} {
     }
     return ""
 }
-proc behind_gate {inst} {
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+proc register_tap {inst} {
     set net [[$inst findITerm CLK] getNet]
+    set gated 0
+    set chain {}
     while {[set driver [leaf_driver $net]] ne ""} {
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            return 1
+        lappend chain [$driver getName]
+        if {[regexp {clkbuf_tap_(.+)$} [$driver getName] -> tap]} {
+            return [list $tap $gated]
         }
-        if {![string match BUF* $master]} {
-            return 0
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set gated 1
         }
-        set net [[$driver findITerm A] getNet]
+        set net [[clock_input $driver] getNet]
     }
-    return 0
+    return [list "" [join $chain " < "]]
+}
+proc rising_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    return [expr {$path eq "NULL" ? "" : [$path arrival]}]
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set register_taps {}
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [register_tap $inst] tap gated
+    if {$tap eq ""} {
+        error "cts: register [$inst getName] reaches no tap: [$inst getName] < $gated"
+    }
+    lappend register_taps [list $pin $inst $tap $gated]
 }
 
+# ungated leaves against the gated registers of their tap
+# Registers behind a gate arrive a gate and its subtree later than the ungated registers beside them. Each ungated
+# leaf more than 15 ps ahead of its tap's gated median is delayed by up to three buffers in front of its driver, so
+# that functional paths between them need fewer hold buffers. Without the cap the arbiter's round robin took nine,
+# 240 ps, behind the shared file's deep gated trees, and its path into the granted message missed setup by 56 ps
+# at the global route.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set gated_arrivals {}
 set leaf_arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} continue
-    set arrival [$path arrival]
-    if {[behind_gate $inst]} {
-        lappend gated_arrivals $arrival
+foreach entry $register_taps {
+    lassign $entry pin inst tap gated
+    set arrival [rising_arrival $pin]
+    if {$arrival eq ""} continue
+    if {$gated} {
+        dict lappend gated_arrivals $tap $arrival
     } else {
-        dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] $arrival
+        dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] [list $tap $arrival]
     }
 }
-set gated_arrivals [lsort -real $gated_arrivals]
-set target [lindex $gated_arrivals [expr {[llength $gated_arrivals] / 2}]]
 set delayed 0
-dict for {net arrivals} $leaf_arrivals {
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set count [expr {int(round(($target - $mean) / 20e-12))}]
-    if {$target - $mean < 15e-12 || $count < 1} continue
-    set driver [leaf_driver $net]
-    set load [get_pins [$driver getName]/A]
+dict for {net entries} $leaf_arrivals {
+    set tap [lindex $entries 0 0]
+    if {![dict exists $gated_arrivals $tap]} continue
+    set arrivals [lsort -real [dict get $gated_arrivals $tap]]
+    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set gap [expr {$target - [mean [lmap entry $entries {lindex $entry 1}]]}]
+    set count [expr {min(3, int(round($gap / 20e-12)))}]
+    if {$gap < 15e-12 || $count < 1} continue
+    set load [get_pins [[leaf_driver $net] getName]/A]
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
             -buffer_name clkbuf_leaf_delay_$delayed -net_name clknet_leaf_delay
         incr delayed
     }
 }
-puts [format "cts: gated registers' median arrival %.1f ps, %d delay buffers in front of ungated leaves" \
-    [expr {$target * 1e12}] $delayed]
+puts "cts: $delayed delay buffers in front of ungated leaves"
 
-# partitions against the top's registers
+# taps and partitions balanced
 # A partition's registers are taken to see its clock pin's arrival plus the mean of the earliest and latest clock
-# tree paths of its Liberty view. Buffers go in front of the top's tree, or of the partition branch, until the
-# mean arrivals of both levels lie within 15 ps, about half a buffer.
+# tree paths of its Liberty view. Buffers go in front of each tap, and of each partition's pin driver, until every
+# tap's mean register arrival and every partition's lies within 15 ps of the latest before the first round. With
+# the latest of each round as the aim, the arrivals climbed from 466 to 534 ps in ten rounds without settling.
 set view [open [lindex $block_liberty(SS) 0]]
 regexp {pin\("clk"\).*?min_clock_tree_path.*?values\("([0-9.]+)"\).*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?values\("([0-9.]+)"\).*?values\("([0-9.]+)"\)} \
     [read $view] -> early_rise early_fall late_rise late_fall
 close $view
 set partition_insertion [expr {($early_rise + $early_fall + $late_rise + $late_fall) / 4e12}]
 
-proc mean_rising_arrival {pins} {
+set added 0
+for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set arrivals {}
-    foreach pin $pins {
-        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-        if {$path ne "NULL"} {
-            lappend arrivals [$path arrival]
+    set means {}
+    foreach entry $register_taps {
+        lassign $entry pin inst tap gated
+        set arrival [rising_arrival $pin]
+        if {$arrival ne ""} {
+            dict lappend arrivals_$round $tap $arrival
         }
     }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-set register_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[[[$pin instance] cell] name] ne $partition_master} {
-        lappend register_pins $pin
+    dict for {tap arrivals} [set arrivals_$round] {
+        set loads {}
+        foreach inst [$block getInsts] {
+            if {[regexp "clkbuf_tap_$tap\$" [$inst getName]]} {
+                lappend loads [get_pins [$inst getName]/A]
+            }
+        }
+        dict set means tap_$tap [list [mean $arrivals] $loads]
+    }
+    foreach iterm $partition_pins {
+        set pin [get_pins [[$iterm getInst] getName]/clk]
+        regexp {([0-9]+)$} [[$iterm getInst] getName] -> bank
+        dict set means partition$bank [list [expr {[rising_arrival $pin] + $partition_insertion}] $pin]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap {name entry} $means {lindex $entry 0}]]
+    set earliest [tcl::mathfunc::min {*}[lmap {name entry} $means {lindex $entry 0}]]
+    puts [format "cts: round %d, mean arrivals of taps and partitions from %.1f to %.1f ps" $round \
+        [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+    if {$round == 0} {
+        set target $latest
+    }
+    if {$target - $earliest < 15e-12} break
+    dict for {name entry} $means {
+        lassign $entry arrival loads
+        puts [format "cts:   %-16s %.1f ps" $name [expr {$arrival * 1e12}]]
+        set gap [expr {$target - $arrival}]
+        if {$gap < 15e-12} continue
+        set nets {}
+        foreach load $loads {
+            dict lappend nets [get_full_name [get_nets -of_objects $load]] $load
+        }
+        dict for {net net_loads} $nets {
+            for {set count [expr {max(1, int(round($gap / 25e-12)))}]} {$count > 0} {incr count -1} {
+                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $net_loads 0]] \
+                    -load_pins $net_loads -buffer_name clkbuf_delay_${name}_$added -net_name clknet_delay_$name
+                incr added
+            }
+        }
     }
 }
-set partition_clock_pins [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/clk}]
-set top_roots {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm getInst] ne $root} {
-        lappend top_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
+dict for {name entry} $means {
+    puts [format "cts: %-16s %.1f ps" $name [expr {[lindex $entry 0] * 1e12}]]
 }
-
-# A BUFx4 adds about 20 ps here, so a larger gap takes several at once.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set added 0
-for {set round 0} {$round < 8} {incr round} {
-    set top_mean [mean_rising_arrival $register_pins]
-    set partition_mean [expr {[mean_rising_arrival $partition_clock_pins] + $partition_insertion}]
-    puts [format "cts: registers of the top at %.1f ps, of the partitions about %.1f ps" \
-        [expr {$top_mean * 1e12}] [expr {$partition_mean * 1e12}]]
-    set gap [expr {$partition_mean - $top_mean}]
-    if {abs($gap) < 15e-12} break
-    set loads [expr {$gap > 0 ? $top_roots : [get_pins clkbuf_partitions/A]}]
-    set side [expr {$gap > 0 ? "top" : "partitions"}]
-    for {set count [expr {max(1, int(abs($gap) / 30e-12))}]} {$count > 0} {incr count -1} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-            -buffer_name clkbuf_delay_${side}_$added -net_name clknet_delay_$side
-        incr added
-    }
-    estimate_parasitics -placement
-}
+puts "cts: $added delay buffers in front of taps and partition drivers"
 
 # scan chains again, by clock leaf
 # Chains stitched by placement alone join neighbours on different clock branches, and most shift paths then miss

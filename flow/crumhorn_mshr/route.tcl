@@ -1,6 +1,9 @@
 # routing layers
-# Signals route on M2 to M7, over the partitions on M6 and M7 only, since their abstracts block M1 to M5. The clock
-# routes on M4 to M7 around the M5 and M6 on which its wires were estimated. M1 holds the cell pins and rails.
+# Signals route on M2 to M7, over the partitions on M6 and M7 only, since their abstracts block M1 to M5. The clock's
+# inner nets route on M4 to M7; the global router keeps leaves, whose loads are clock pins, on the signal layers.
+# With the clock held to M6 and M7, the inner nets of the shared file's gated trees, each with the tree's double
+# spacing, crowded those layers over the band's centre and the global route had not converged after twelve extra
+# iterations of a minute each. M1 holds the cell pins and rails.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global routing capacity

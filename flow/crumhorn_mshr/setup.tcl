@@ -67,11 +67,15 @@ set scan_first_port 32
 set scan_band 5.4
 
 # placement
-# A target density of 0.25 spreads the top's logic over x = 175 to 475 um of the band. At 0.4 it filled x = 200 to
-# 400 um to 23 to 43% of the band, with up to 16,900 cell pins in 25 um of its length, where the first
-# detailed-route pass spent most of its time and left most of its markers; at 0.25 the most is 11,500. At 0.6 it
-# packed into the centre and crowded it more (run record 08, and run record 09 for the route that follows).
-set place_density 0.25
+# The top's bank and fill-stage registers stand in regions over their partitions (flow/crumhorn_mshr/regions.tcl),
+# made just before global placement, since the scan stage replaces every flop. A target density of 0.25 without
+# regions spread the top's logic over x = 175 to 475 um of the band and made its register tree eleven buffers deep
+# (run records 08 to 10).
+set place_density 0.35
+if {[info commands global_placement] ne ""} {
+    trace add execution global_placement enter \
+        [list apply {{file args} {uplevel #0 [list source $file]}} [file join [file dirname [info script]] regions.tcl]]
+}
 set min_routing_layer M2
 set max_routing_layer M7
 
