@@ -382,6 +382,8 @@ Where requests meet
      - taken, because the line counts as draining only for misses accepted after that cycle. The store is in the delivered line, and the drain waits for it
    * - a store that joins a displaced line through the shared file while the line completes
      - the store is in the delivered line
+   * - a fill beat of a line written in the cycle in which that line is displaced
+     - the beat is kept in the victim's buffer line, the victim completes through the shared file, and the new line's L2 read is sent
    * - a load and a store to one line
      - the load returns the line as merged at delivery, including stores taken after the load
    * - several loads of one line

@@ -69,3 +69,16 @@ crumhorn_mshr-route: $(TOP_DIR)/6_2_drt.odb
 crumhorn_mshr-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
 crumhorn_mshr-gds: $(TOP_DIR)/6_final.gds
 crumhorn_mshr-route-eco: $(TOP_DIR)/6_3_eco.odb
+
+# A timing ECO on the routed top (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl): only the
+# cells that the repairs add or change move, and only the nets whose pins change are routed again.
+$(TOP_DIR)/6_2_eco.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_eco.stamp: FORCE
+	$(call content_stamp,flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
+
+$(TOP_DIR)/6_2_eco.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_eco.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_2_eco.stamp
+	$(call run_openroad,crumhorn_mshr,routed_eco)
+
+.PHONY: crumhorn_mshr-routed-eco
+crumhorn_mshr-routed-eco: $(TOP_DIR)/6_2_eco.odb
