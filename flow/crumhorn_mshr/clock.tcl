@@ -186,6 +186,46 @@ dict for {net entries} $leaf_arrivals {
 }
 puts "cts: $delayed delay buffers in front of ungated leaves"
 
+# gated registers against the ungated registers of their tap
+# The tree builder does not balance a gate's branch against the ungated leaves beside it, and the arbiter's message
+# registers, behind a shallow gate, were clocked 150 ps before the round robin that feeds them. Each gate whose
+# registers' mean arrival lies more than 15 ps ahead of its tap's ungated mean is delayed by buffers in front of its
+# clock pin.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set ungated_arrivals {}
+set gate_arrivals {}
+foreach entry $register_taps {
+    lassign $entry pin inst tap gated
+    set arrival [rising_arrival $pin]
+    if {$arrival eq ""} continue
+    if {!$gated} {
+        dict lappend ungated_arrivals $tap $arrival
+        continue
+    }
+    set driver [leaf_driver [[$inst findITerm CLK] getNet]]
+    while {$driver ne "" && ![string match ICG* [[$driver getMaster] getName]]} {
+        set driver [leaf_driver [[clock_input $driver] getNet]]
+    }
+    if {$driver ne ""} {
+        dict lappend gate_arrivals [list $tap [$driver getName]] $arrival
+    }
+}
+set gate_delayed 0
+dict for {key arrivals} $gate_arrivals {
+    lassign $key tap gate
+    if {![dict exists $ungated_arrivals $tap]} continue
+    set gap [expr {[mean [dict get $ungated_arrivals $tap]] - [mean $arrivals]}]
+    if {$gap < 15e-12} continue
+    set load [get_pins $gate/CLK]
+    for {set count [expr {max(1, int(round($gap / 25e-12)))}]} {$count > 0} {incr count -1} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+            -buffer_name clkbuf_gate_delay_$gate_delayed -net_name clknet_gate_delay
+        incr gate_delayed
+    }
+}
+puts "cts: $gate_delayed delay buffers in front of clock gates"
+
 # taps and partitions balanced
 # A partition's registers are taken to see its clock pin's arrival plus the mean of the earliest and latest clock
 # tree paths of its Liberty view. Buffers go in front of each tap, and of each partition's pin driver, until every

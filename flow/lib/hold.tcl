@@ -15,8 +15,15 @@ global_route -congestion_report_file $build_dir/reports/6_1_hold_congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary 6_1_hold_before_repair
 
-# Hold is repaired at FF with the clock stage's margin while setup is kept at SS, then the new buffers are
-# legalized and their nets routed globally.
+# The new global routes differ from those on which the global route stage repaired setup. On the top's arbiter
+# path into the granted message setup fell from -28.5 ps there to -156.7 ps on them, so slew, capacitance and
+# setup are repaired again first. Then hold is repaired at FF with the clock stage's margin while setup is kept at
+# SS, and the new buffers are legalized and their nets routed globally.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_hold_congestion_setup.rpt
 global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
