@@ -501,3 +501,124 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 30,019 and fill
      -
      - 10_top_full_route_and_routed_round
+   * - placement regions, density 0.5 (scratch)
+     - ``crumhorn_mshr``
+     - global route
+     - -141.1 (placement)
+     - -4,795
+     -
+     - 147 after 3 extra iterations; not converged after 25
+     -
+     -
+     -
+     - 11_top_by_data_flow
+   * - placement regions, density 0.35
+     - ``crumhorn_mshr``
+     - placement
+     - -60.0
+     - -699
+     - +11.6
+     -
+     -
+     - 26,602
+     - 60.9%
+     - 11_top_by_data_flow
+   * - clock trunk and taps
+     - ``crumhorn_mshr``
+     - clock tree
+     - +1.5
+     - 0
+     - +3.8
+     -
+     -
+     - 29,833
+     - 61.2%
+     - 11_top_by_data_flow
+   * - global route, trunk and regions
+     - ``crumhorn_mshr``
+     - global route
+     - -28.5
+     - -31.1
+     - -91.7
+     - 0
+     -
+     - 30,014
+     - 61.3%
+     - 11_top_by_data_flow
+   * - hold on new global routes
+     - ``crumhorn_mshr``
+     - hold
+     - -156.7
+     - -5,375
+     - -9.2
+     - 0
+     -
+     - 31,330
+     - 61.3%
+     - 11_top_by_data_flow
+   * - gate delays and setup repair at the hold stage (scratch)
+     - ``crumhorn_mshr``
+     - hold
+     - -76.7
+     - -105.8
+     - +3.2
+     - 0
+     -
+     - 31,039
+     - 61.3%
+     - 11_top_by_data_flow
+   * - input buffers left free (scratch)
+     - ``crumhorn_mshr``
+     - hold
+     - -39.2
+     - -506.4
+     - +6.2
+     - 0
+     -
+     - 30,720
+     - 61.3%
+     - 11_top_by_data_flow
+   * - detailed route, regions and clock trunk (6 threads, 85 min)
+     - ``crumhorn_mshr``
+     - detailed route
+     - -162.6
+     - -11,574
+     - -7.9
+     - 0
+     - 0 after 8 passes
+     - 31,330 and fill
+     - 61.3%
+     - 11_top_by_data_flow
+   * - sign-off, timing, clock and electrical checks
+     - ``crumhorn_mshr``
+     - sign-off
+     - -162.6 (SS)
+     -
+     - -7.9 (FF)
+     -
+     - not run
+     -
+     -
+     - 11_top_by_data_flow
+   * - routed ECO on the extracted wires
+     - ``crumhorn_mshr``
+     - detailed route, stopped
+     - +5.9 (repair)
+     -
+     - +5.0 (repair)
+     -
+     - 882,909 at 30% of pass 0
+     -
+     -
+     - 11_top_by_data_flow
+   * - flat timing, func at SS
+     - both
+     - sign-off netlists
+     - -162.6
+     -
+     - +12.4
+     -
+     -
+     -
+     -
+     - 11_top_by_data_flow
