@@ -25,7 +25,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | SLVT share, each level | at most 28% | 11.5% partition routed, 11.2% top after hold repair | runs/06_partition_routed.rst, runs/11_top_by_data_flow.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 8516659, runs/signoff/mshr_bank.txt |
 | Setup and hold in every mode, top, extracted | met | -162.6 ps setup at SS (285 endpoints), -7.9 ps hold at FF (16 endpoints), on the whole detailed route of the build of commit 024ba47; -35.9 and -1.4 ps on the older layout | `signoff run --only` with the timing, clock and electrical checks on that build, runs/11_top_by_data_flow.rst; full run on the build of commit 36d8eb2, runs/signoff/crumhorn_mshr.txt |
-| Setup and hold in every mode, flat, extracted | met | func at SS on the build of commit 024ba47: setup -162.6 ps, -79.9 ps across a boundary, hold +12.4 ps; on the older layout hold -42.7 ps at FF across a boundary | `scripts/flat_timing.sh`, runs/flat_timing/, runs/11_top_by_data_flow.rst |
+| Setup and hold in every mode, flat, extracted | met | build of commit 024ba47: setup -162.6 ps at SS (-79.9 ps across a boundary), hold +12.4 ps at SS and -9.4 ps at FF across a boundary (die request port into bank 3; -42.7 ps on the older layout); bist and shift at FF not run | `scripts/flat_timing.sh`, runs/flat_timing/, runs/11_top_by_data_flow.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the whole route of the build of commit 024ba47 | `make own-check-scan-top`, runs/11_top_by_data_flow.rst |
 | No BIST cell between macro read data and its first register | none | read data drives only register D pins, routed partition | `scripts/check_macro_read.tcl` |
 | Static IR drop | 3% (2% top, 1% partition) | partition 0.66%; top 1.01% on VDD and 1.22% on VSS by `scripts/top_ir.py` on the whole route (the sign-off check reads 4.24% and 5.31%, see Use) | runs/06_partition_routed.rst, runs/10_top_full_route_and_routed_round.rst |
@@ -40,7 +40,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 - The routed ECO (`make crumhorn_mshr-routed-eco`) repaired the routed top on its extracted wires to +5.9 ps setup and +5.0 ps hold, with 508 slew violations repaired, but its incremental detailed route with the other nets' wires kept reported 882,909 markers at 30% of its first pass and was stopped. An incremental global route started from the routed database, without a whole global route first, is the next thing to try (run record 11). It stays off the way to the GDS.
 - Electrical, build of commit 024ba47: 343 pins over the 320 ps slew limit at SS (597 ps at worst) and 5 over their capacitance limit (115.6 fF against 92.16).
 - Port budgets in flat timing (func at SS, build of commit 024ba47): the L2 read and fill ports now meet their 600 ps (757 to 806 ps before the pair fill stages and the read holders over the partitions). The shared file's broadcast responses use up to 887.5 ps into banks 0 to 2, the BIST controller's outputs in the east column up to 856 ps into bank 0, the bank request inputs 570 to 632 ps against 540, and the scan ports 638 to 744 ps against 600 (runs/flat_timing/func.SS.txt).
-- Clock balance: the taps and partitions are balanced at SS (-25 to +10 ps at the clock stage); at FF the partitions' own trees, all buffers, shrink more than the top's trunk and sit 16 to 26 ps after the top's registers. A balance point between the corners was not tried.
+- Clock balance: the taps and partitions are balanced at SS (-25 to +10 ps at the clock stage); at FF the partitions' own trees, all buffers, shrink more than the top's trunk and sit 16 to 26 ps after the top's registers, and flat hold at FF misses by 9.4 ps from the die's request port `b3_req_addr[24]` into bank 3. A balance point between the corners was not tried.
 - Not run on the build of commit 024ba47: DRC, LVS, routing, the grid and drop checks, the function checks, and the own drop check. Their last results are those of the older layout. The scan shift (all 36 chains) and size checks passed on it. `make signoff` from a clean checkout has not been run end to end.
 - The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again with the command at version 1.6d, it read the same figures on the older layout (runs/10_top_full_route_and_routed_round.rst). Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
