@@ -36,11 +36,12 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- Top setup and hold on the build of commit 024ba47: -162.6 ps at SS on 285 endpoints, all on the arbiter's path from its round robin into the granted message, and -7.9 ps at FF on 16 endpoints into the same registers. With the message input buffers held over their partitions, the grant goes out to every bank and the chosen message comes back across the band in one cycle, and the round robin was clocked about 150 ps after the message registers behind their shallow gate. The committed flow leaves the buffers to the placer, delays clock gates to their tap's ungated registers, and repairs setup again on the hold stage's own global routes: -39.2 ps at the hold stage, not yet routed (run record 11). Its worst paths then run from the `l2_req_ready` port, whose 680 ps input delay counts from a reference register clocked at 611.6 ps against a mean of about 480 ps; that choice of reference was not read further.
+- Top setup and hold on the build of commit 024ba47: -162.6 ps at SS on 285 endpoints, the worst on the arbiter's path from its round robin into the granted message, and -7.9 ps at FF on 16 endpoints into the same registers. With the message input buffers held over their partitions, the grant goes out to every bank and the chosen message comes back across the band in one cycle, and the round robin was clocked about 150 ps after the message registers behind their shallow gate. The committed flow leaves the buffers to the placer, delays clock gates to their tap's ungated registers, and repairs setup again on the hold stage's own global routes: -39.2 ps at the hold stage, not yet routed (run record 11). Its worst paths then run from the `l2_req_ready` port, whose 680 ps input delay counts from a reference register clocked at 611.6 ps against a mean of about 480 ps; that choice of reference was not read further.
 - The routed ECO (`make crumhorn_mshr-routed-eco`) repaired the routed top on its extracted wires to +5.9 ps setup and +5.0 ps hold, with 508 slew violations repaired, but its incremental detailed route with the other nets' wires kept reported 882,909 markers at 30% of its first pass and was stopped. An incremental global route started from the routed database, without a whole global route first, is the next thing to try (run record 11). It stays off the way to the GDS.
 - Electrical, build of commit 024ba47: 343 pins over the 320 ps slew limit at SS (597 ps at worst) and 5 over their capacitance limit (115.6 fF against 92.16).
 - Port budgets in flat timing (func at SS, build of commit 024ba47): the L2 read and fill ports now meet their 600 ps (757 to 806 ps before the pair fill stages and the read holders over the partitions). The shared file's broadcast responses use up to 887.5 ps into banks 0 to 2, the BIST controller's outputs in the east column up to 856 ps into bank 0, the bank request inputs 570 to 632 ps against 540, and the scan ports 638 to 744 ps against 600 (runs/flat_timing/func.SS.txt).
 - Clock balance: the taps and partitions are balanced at SS (-25 to +10 ps at the clock stage); at FF the partitions' own trees, all buffers, shrink more than the top's trunk and sit 16 to 26 ps after the top's registers, and flat hold at FF misses by 9.4 ps from the die's request port `b3_req_addr[24]` into bank 3. A balance point between the corners was not tried.
+- The partition's sign-off report names the top's RTL among its inputs, so after the fill stage's copies the top's `levels` check fails until the partition is signed off again; its layout did not change, and that run was not made.
 - Not run on the build of commit 024ba47: DRC, LVS, routing, the grid and drop checks, the function checks, and the own drop check. Their last results are those of the older layout. The scan shift (all 36 chains) and size checks passed on it. `make signoff` from a clean checkout has not been run end to end.
 - The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again with the command at version 1.6d, it read the same figures on the older layout (runs/10_top_full_route_and_routed_round.rst). Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
