@@ -208,7 +208,7 @@ The clock check found 10 of 6,819 clock pins over the 60 ps limit at TT, the wor
 
 Setup is worse than on the layout of run record 10 (-35.9 ps), for the reason found at the hold stage above, the arbiter's path with its input buffers over the partitions. Hold needed 2,916 buffers against 9,030.
 
-Flat timing (``scripts/flat_timing.sh`` on the sign-off netlists and SPEFs of both levels) was run for every mode at SS; func and bist read setup -162.6 ps, -79.9 ps across a partition boundary, and hold +12.4 ps, and shift hold +21.1 ps. At FF, func reads setup +130.0 ps and hold -9.4 ps across a boundary, from the die's ``b3_req_addr[24]`` into bank 3 (-42.7 ps from the top's ``sh_rsv_grant[7]`` into bank 7 on the older layout): the request ports' minimum input delay of 0 ps counts from the top's mean clock arrival, and at FF the partitions' registers sit 16 to 26 ps after it. bist at FF reads the same; shift at FF was not reached. The L2 read and fill ports now meet their 600 ps in every instance (806.1 ps for ``l2rd_valid`` into bank 0 and 756.9 to 783.8 ps for ``l2fill_data`` before). What is over now:
+Flat timing (``scripts/flat_timing.sh`` on the sign-off netlists and SPEFs of both levels) was run for every mode at SS; func and bist read setup -162.6 ps, -79.9 ps across a partition boundary, and hold +12.4 ps, and shift hold +21.1 ps. At FF, func reads setup +130.0 ps and hold -9.4 ps across a boundary, from the die's ``b3_req_addr[24]`` into bank 3 (-42.7 ps from the top's ``sh_rsv_grant[7]`` into bank 7 on the older layout): the request ports' minimum input delay of 0 ps counts from the top's mean clock arrival, and at FF the partitions' registers sit 16 to 26 ps after it. bist at FF reads the same, and shift at FF hold -3.5 ps across a boundary. The L2 read and fill ports now meet their 600 ps in every instance (806.1 ps for ``l2rd_valid`` into bank 0 and 756.9 to 783.8 ps for ``l2fill_data`` before). What is over now:
 
 .. list-table:: Port budgets in flat timing, func at SS, build of commit 024ba47
    :header-rows: 1
