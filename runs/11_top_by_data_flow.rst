@@ -35,7 +35,7 @@ The top's earlier layouts, and their sign-off in run record 10, were built on th
 Fill beats over each pair of partitions
 ---------------------------------------
 
-Flat timing in run record 10 read 757 to 784 ps from the centre fill stage to the fill inputs of banks 1 and 2, against their 600 ps budget. The second fill stage now stands once for each pair of banks (``gen_fill_pair``), loading only on its own banks' beats, with the same cycles at every port (commit b1f62e7, bench 14 of 14 runs). The specification's L2 section says so.
+Flat timing in run record 10 read 757 to 784 ps from the centre fill stage to the fill inputs of banks 1 and 2, against their 600 ps budget. The second fill stage now stands once for each pair of banks (``gen_fill_pair``), loading only on its own banks' beats, with the same cycles at every port (commit b1f62e7). ``signoff run --only bench`` on that RTL passed 14 of 14 items in 447 s with the same figures as before: accept rate 1.000, shared answer 7 cycles, BIST 3,058 cycles. The specification's L2 section says so.
 
 Placement regions
 -----------------

@@ -622,3 +622,47 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 11_top_by_data_flow
+   * - partition views from the final SPEF
+     - ``mshr_bank``
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11_top_by_data_flow
+   * - bench, fill stage over each pair of partitions
+     - ``crumhorn_mshr``
+     - RTL, 14 of 14 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11_top_by_data_flow
+   * - flat timing, every mode at FF
+     - both
+     - sign-off netlists
+     - +130.0 (func)
+     -
+     - -9.4 (func, bist), -3.5 (shift)
+     -
+     -
+     -
+     -
+     - 11_top_by_data_flow
+   * - scan shift and size checks on the new route
+     - both
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11_top_by_data_flow

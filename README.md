@@ -17,18 +17,18 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist` |
 | BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist` |
 | Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering` |
-| Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | runs/06_partition_routed.rst |
+| Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
 | Cells, top's own logic | 34,000 | 31,330 after hold repair on the global routes, regions and clock trunk, build of commit 024ba47 | runs/11_top_by_data_flow.rst |
-| Cells, all levels | plan 185,000 | 277,802 (8 partitions of 30,809 routed, top's 31,330 after hold repair) | runs/06_partition_routed.rst, runs/11_top_by_data_flow.rst |
-| Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | runs/02_placement.rst, runs/06_partition_routed.rst |
-| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 | runs/08_top_band_layers_and_route.rst |
-| SLVT share, each level | at most 28% | 11.5% partition routed, 11.2% top after hold repair | runs/06_partition_routed.rst, runs/11_top_by_data_flow.rst |
+| Cells, all levels | plan 185,000 | 277,802 (8 partitions of 30,809 routed, top's 31,330 after hold repair) | partition at commit 8516659, top build of commit 024ba47; runs/06_partition_routed.rst, runs/11_top_by_data_flow.rst |
+| Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | routed build signed off at commit 8516659; runs/02_placement.rst, runs/06_partition_routed.rst |
+| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (118,363 um2 against the outline goal of 118,400) | `signoff run --only ... size,goals` on the build of commit 024ba47, runs/signoff/crumhorn_mshr_024ba47.txt, runs/08_top_band_layers_and_route.rst |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 11.2% top after hold repair | partition at commit 8516659, top build of commit 024ba47; runs/06_partition_routed.rst, runs/11_top_by_data_flow.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 8516659, runs/signoff/mshr_bank.txt |
 | Setup and hold in every mode, top, extracted | met | -162.6 ps setup at SS (285 endpoints), -7.9 ps hold at FF (16 endpoints), on the whole detailed route of the build of commit 024ba47; -35.9 and -1.4 ps on the older layout | `signoff run --only` with the timing, clock and electrical checks on that build, runs/11_top_by_data_flow.rst; full run on the build of commit 36d8eb2, runs/signoff/crumhorn_mshr.txt |
 | Setup and hold in every mode, flat, extracted | met | build of commit 024ba47: setup -162.6 ps at SS (-79.9 ps across a boundary), hold +12.4 ps at SS and -9.4 ps at FF across a boundary (die request port into bank 3; -42.7 ps on the older layout), -3.5 ps in shift at FF | `scripts/flat_timing.sh`, runs/flat_timing/, runs/11_top_by_data_flow.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the whole route of the build of commit 024ba47 | `make own-check-scan-top`, runs/11_top_by_data_flow.rst |
-| No BIST cell between macro read data and its first register | none | read data drives only register D pins, routed partition | `scripts/check_macro_read.tcl` |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%; top 1.01% on VDD and 1.22% on VSS by `scripts/top_ir.py` on the whole route (the sign-off check reads 4.24% and 5.31%, see Use) | runs/06_partition_routed.rst, runs/10_top_full_route_and_routed_round.rst |
+| No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%; top 1.01% on VDD and 1.22% on VSS by `scripts/top_ir.py` on the whole route of the build of commit 36d8eb2 (the sign-off check reads 4.24% and 5.31%, see Use); not run on the build of commit 024ba47 | partition sign-off at commit 8516659, runs/06_partition_routed.rst, runs/10_top_full_route_and_routed_round.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | `signoff run --only mutants` at the top, the full partition run at commit 8516659, doc/verification.rst |
 
