@@ -242,3 +242,8 @@ The routed ECO
 ``make crumhorn_mshr-routed-eco`` (``flow/lib/routed_eco.tcl``) ran on this route. On the extracted wires, with every other cell locked, its repairs reached the limits: ``repair_design`` found 508 slew violations and inserted 215 buffers in 344 nets, setup repair ended at +5.9 ps and hold repair at +5.0 ps (on the extracted wires for the nets left alone and on estimates for the changed ones). It changed 619 cells, moved 116 and removed the wires of 1,051 nets. Its detailed route, with every other net's wires kept, then reported 342,839 markers at 20% and 882,909 at 30% of its first pass, as the kept-wire variant of run record 10 had, and was stopped after ten minutes, since its memory had reached 21 GB beside the sign-off run. The stage runs a whole global route before its incremental one, which gives every net new guides that its kept wires need not follow; an incremental global route started from the routed database alone, as ``signoff help closing`` describes for an ECO, was not tried. The ECO stays off the way to the GDS.
 
 On the same route, ``make own-check-scan-top`` shifted all 36 chains flat (the top's four chains of 1,704 to 1,705 flops, against 1,604 to 1,605 on the older layout), and ``make own-check-size`` passed.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 409b88c with an empty HOME passed all 9 steps in 785 s, in its three chains: the top's bench 14 of 14, coverage 100% of 911 lines and 393 branches, mutants 28 of 30 and 20 of 20 in control logic; the partition's bench 14 of 14 and coverage 100% of 551 lines and 253 branches; the bench's and the four-state check's bad cases failing as expected; the partition's flow through placement and both early sign-off runs.

@@ -666,3 +666,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 11_top_by_data_flow
+   * - CI on a clean clone, empty HOME (785 s, 9 of 9 steps)
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11_top_by_data_flow
