@@ -117,75 +117,78 @@ module crumhorn_mshr_tb;
 
     event cycle_done;
 
-    // one cycle: outputs are read and inputs driven at the falling edge
+    // one cycle: outputs are read and inputs driven at the falling edge. A start with every variable at one
+    // (clk high) gives a fall at time 0, before the first rising edge; that fall is no cycle.
     always @(negedge clk) begin : cycle
         bit ready_now;
         l2_transfer_t response;
-        model.now++;
-        model.advance_phase();
-        ready_log[model.now % 1024] = req_ready;
-        if (model.resets > 0) begin
-            for (int k = 0; k < BANKS; k++) begin
-                model.check_quiet_outputs(k, req_resp_valid[k], ld_valid[k], fill_valid[k]);
-                if (!model.checking())
-                    continue;
-                if (req_resp_valid[k]) begin
-                    model.decide(model.banks[k], req_replay[k]);
-                    model.last_progress = model.now;
-                end
-                if (ld_valid[k]) begin
-                    model.observe_load(model.banks[k], ld_tag[k], ld_data[k]);
-                    model.last_progress = model.now;
-                end
-                if (fill_valid[k]) begin
-                    model.observe_fill(model.banks[k], fill_addr[k], fill_beat[k], fill_data[k], fill_dirty[k]);
-                    model.last_progress = model.now;
+        if ($time != 0) begin
+            model.now++;
+            model.advance_phase();
+            ready_log[model.now % 1024] = req_ready;
+            if (model.resets > 0) begin
+                for (int k = 0; k < BANKS; k++) begin
+                    model.check_quiet_outputs(k, req_resp_valid[k], ld_valid[k], fill_valid[k]);
+                    if (!model.checking())
+                        continue;
+                    if (req_resp_valid[k]) begin
+                        model.decide(model.banks[k], req_replay[k]);
+                        model.last_progress = model.now;
+                    end
+                    if (ld_valid[k]) begin
+                        model.observe_load(model.banks[k], ld_tag[k], ld_data[k]);
+                        model.last_progress = model.now;
+                    end
+                    if (fill_valid[k]) begin
+                        model.observe_fill(model.banks[k], fill_addr[k], fill_beat[k], fill_data[k], fill_dirty[k]);
+                        model.last_progress = model.now;
+                    end
                 end
             end
-        end
-        l2_req_ready = model.drive_l2_ready();
-        if (model.resets > 0)
-            model.observe_l2_request(l2_req_valid, l2_req_ready, l2_req_type, l2_req_id, l2_req_addr);
-        for (int k = 0; k < BANKS; k++) begin
-            bit          valid;
-            logic [39:0] addr;
-            logic [6:0]  tag;
-            logic [1:0]  size;
-            bit          store;
-            logic [63:0] data;
-            logic [7:0]  mask;
-            ready_now = model.resets > 0 ? req_ready[k] : 1'b0;
+            l2_req_ready = model.drive_l2_ready();
             if (model.resets > 0)
-                model.check_ready(model.banks[k], ready_now);
-            if (model.random_traffic)
-                model.generate_random(k);
-            model.drive_bank(model.banks[k], ready_now, valid, addr, tag, size, store, data, mask);
-            req_valid[k] = valid;
-            req_addr[k] = addr;
-            req_tag[k] = tag;
-            req_size[k] = size;
-            req_type[k] = store;
-            req_data[k] = data;
-            req_mask[k] = mask;
+                model.observe_l2_request(l2_req_valid, l2_req_ready, l2_req_type, l2_req_id, l2_req_addr);
+            for (int k = 0; k < BANKS; k++) begin
+                bit          valid;
+                logic [39:0] addr;
+                logic [6:0]  tag;
+                logic [1:0]  size;
+                bit          store;
+                logic [63:0] data;
+                logic [7:0]  mask;
+                ready_now = model.resets > 0 ? req_ready[k] : 1'b0;
+                if (model.resets > 0)
+                    model.check_ready(model.banks[k], ready_now);
+                if (model.random_traffic)
+                    model.generate_random(k);
+                model.drive_bank(model.banks[k], ready_now, valid, addr, tag, size, store, data, mask);
+                req_valid[k] = valid;
+                req_addr[k] = addr;
+                req_tag[k] = tag;
+                req_size[k] = size;
+                req_type[k] = store;
+                req_data[k] = data;
+                req_mask[k] = mask;
+            end
+            response = model.drive_l2_response();
+            if (model.now >= trace_from && model.now <= trace_to)
+                trace_cycle(response);
+            l2_rsp_valid = response.valid;
+            l2_rsp_type = response.packet;
+            l2_rsp_id = response.id;
+            l2_rsp_beat = response.beat;
+            l2_rsp_data = response.data;
+            model.end_cycle();
+            if (model.now > CYCLE_LIMIT) begin
+                model.error(-1, "watchdog: cycle limit reached");
+                finish_run();
+            end
+            if (model.phase == PHASE_RUN && model.now > model.last_progress + STALL_LIMIT && !model.idle()) begin
+                model.error(-1, "watchdog: no progress with misses outstanding");
+                finish_run();
+            end
+            -> cycle_done;
         end
-        response = model.drive_l2_response();
-        if (model.now >= trace_from && model.now <= trace_to)
-            trace_cycle(response);
-        l2_rsp_valid = response.valid;
-        l2_rsp_type = response.packet;
-        l2_rsp_id = response.id;
-        l2_rsp_beat = response.beat;
-        l2_rsp_data = response.data;
-        model.end_cycle();
-        if (model.now > CYCLE_LIMIT) begin
-            model.error(-1, "watchdog: cycle limit reached");
-            finish_run();
-        end
-        if (model.phase == PHASE_RUN && model.now > model.last_progress + STALL_LIMIT && !model.idle()) begin
-            model.error(-1, "watchdog: no progress with misses outstanding");
-            finish_run();
-        end
-        -> cycle_done;
     end
 
     // Keep the cycle's work in the process above and let tick only wait for it, because Verilator copies a task
