@@ -23,31 +23,30 @@ $(TOP_DIR)/6_1_hold.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_DIR)/6_1_hold.stamp
 # processor time, against 72 minutes and 9 h 16 min on 12 threads for the layout before it (run records 08, 09):
 # the band's slowest tiles set the time, not the thread count.
 TOP_ROUTE_THREADS ?= 6
-$(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_drt.stamp: FORCE
+$(TOP_DIR)/6_2_route.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_route.stamp: FORCE
 	$(call content_stamp,flow/lib/droute.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
 
-$(TOP_DIR)/6_2_drt.odb: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_drt.stamp
+$(TOP_DIR)/6_2_route.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_route.stamp
 	$(call run_openroad,crumhorn_mshr,droute)
+
+# The routed ECO (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl) mends the last setup,
+# hold, slew and capacitance misses on the extracted wires of the detailed route: only the cells that the repairs
+# add or change move, only the nets whose pins change are routed again, and its database is the one that the final
+# stage reads. Its detailed route runs on the route's thread count.
+$(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_drt.stamp: FORCE
+	$(call content_stamp,flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
+
+$(TOP_DIR)/6_2_drt.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/6_2_drt.stamp
+	$(call run_openroad,crumhorn_mshr,routed_eco)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_final.stamp
 	$(call run_openroad,crumhorn_mshr,final)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
-
-# A timing round on the routed top (flow/lib/route_eco.tcl): driver copies on clock nets over the clock slew limit
-# and slew and capacitance repair on extracted parasitics, then a new route of the whole level with setup and hold
-# repaired on its global routes, fill and timing. It is not on the way to the GDS: on the whole route it left setup
-# at -44.2 ps and hold at -41.5 ps against -35.9 and -1.4 ps without it (run record 10). Its detailed route runs on
-# the route's thread count.
-$(TOP_DIR)/6_3_eco.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_3_eco.stamp: FORCE
-	$(call content_stamp,flow/lib/route_eco.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
-
-$(TOP_DIR)/6_3_eco.odb: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_3_eco.stamp
-	$(call run_openroad,crumhorn_mshr,route_eco)
 
 # Each partition instance takes the partition's routed layout in place of its abstract. The buffer macros inside
 # it have no layout in the kit and stay empty cells.
@@ -62,23 +61,10 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/lib/route_image.tcl
 	DB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/lib/route_image.tcl \
 		> $(TOP_DIR)/logs/route_image.log 2>&1 || { tail -20 $(TOP_DIR)/logs/route_image.log; exit 1; }
 
-.PHONY: crumhorn_mshr-grt crumhorn_mshr-hold crumhorn_mshr-route crumhorn_mshr-final crumhorn_mshr-gds crumhorn_mshr-route-eco
+.PHONY: crumhorn_mshr-grt crumhorn_mshr-hold crumhorn_mshr-route crumhorn_mshr-routed-eco crumhorn_mshr-final crumhorn_mshr-gds
 crumhorn_mshr-grt: $(TOP_DIR)/6_1_grt.odb
 crumhorn_mshr-hold: $(TOP_DIR)/6_1_hold.odb
-crumhorn_mshr-route: $(TOP_DIR)/6_2_drt.odb
+crumhorn_mshr-route: $(TOP_DIR)/6_2_route.odb
+crumhorn_mshr-routed-eco: $(TOP_DIR)/6_2_drt.odb
 crumhorn_mshr-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
 crumhorn_mshr-gds: $(TOP_DIR)/6_final.gds
-crumhorn_mshr-route-eco: $(TOP_DIR)/6_3_eco.odb
-
-# A timing ECO on the routed top (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl): only the
-# cells that the repairs add or change move, and only the nets whose pins change are routed again.
-$(TOP_DIR)/6_2_eco.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_eco.stamp: FORCE
-	$(call content_stamp,flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
-
-$(TOP_DIR)/6_2_eco.odb: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_eco.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_2_eco.stamp
-	$(call run_openroad,crumhorn_mshr,routed_eco)
-
-.PHONY: crumhorn_mshr-routed-eco
-crumhorn_mshr-routed-eco: $(TOP_DIR)/6_2_eco.odb

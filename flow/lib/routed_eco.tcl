@@ -1,23 +1,35 @@
 source [file join [file dirname [info script]] flow.tcl]
 
-# A timing ECO on the routed level. The repairs of the level's eco.tcl see the extracted wires; only the cells
-# that they add or change move, only the nets whose pins change lose their wires, and those are routed again
-# incrementally. Setup and the electrical limits are kept at SS and hold at FF, so both corners are loaded.
+# The routed ECO: the last setup, hold, slew and capacitance misses are mended on the extracted wires of the
+# detailed route. The repairs of the level's eco.tcl change or add cells; only those cells move, only the nets whose
+# pins change or move lose their wires, and those are routed again incrementally from the routed database. Setup and
+# the electrical limits are kept at SS and hold at FF, so both corners are loaded.
+# The incremental global route starts from the routed database itself, as the signoff command's notes on closing
+# give it. The parasitics are the ones that the detailed route stage extracted after writing its database: an
+# extraction in this session before the detailed route drops the router's patches, and such a round met 342,839
+# markers at 20% of the first pass and 882,909 at 30%, with and without a whole global route first (run record 12).
 read_timing_views {SS FF}
-read_db $build_dir/6_2_drt.odb
+read_db $build_dir/6_2_route.odb
 set ::clock_tree_built 1
 read_constraints
 source $setrc_tcl
 set_dont_use $dont_use_cells
 source $flow_dir/$design/route.tcl
 set block [ord::get_db_block]
+file mkdir $build_dir/reports
 
-# extracted parasitics, each corner annotated from the same SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_2_eco_before.spef
+proc read_extracted {name} {
+    global build_dir platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+
+# extracted parasitics of the detailed route, each corner annotated from the same SPEF
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/6_2_eco_before.spef
+    read_spef -corner $corner $build_dir/6_2_route.spef
 }
 report_timing_summary 6_2_eco_before
 
@@ -34,36 +46,24 @@ foreach net [$block getNets] {
     dict set pins [$net getName] [net_pins $net]
 }
 
-# The global routes are made again for the incremental route; the detailed wires stay.
-global_route
 global_route -start_incremental
+source $flow_dir/$design/eco.tcl
 
-# repairs with every placed cell locked
+# New and resized cells are legalized around the rest, which is locked meanwhile.
+set changed_cells {}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-source $flow_dir/$design/eco.tcl
-
-# new and resized cells are legalized around the rest
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-        lappend changed_cells $name
-    }
-}
 detailed_placement
 foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+    $inst setPlacementStatus PLACED
 }
 set moved 0
 foreach inst [$block getInsts] {
@@ -74,25 +74,30 @@ foreach inst [$block getInsts] {
 }
 
 # Nets whose pins changed, or that reach a new, resized or moved cell, lose their wires.
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set stale [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
-    if {!$stale} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set cell [$inst getName]
-            if {[dict exists $cells $cell] && [dict get $cells $cell] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-                set stale 1
-                break
+proc clear_stale_wires {} {
+    global block cells pins
+    set touched 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set stale [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+        if {!$stale} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set cell [$inst getName]
+                if {![dict exists $cells $cell] || [dict get $cells $cell] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+                    set stale 1
+                    break
+                }
             }
         }
+        if {$stale && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
     }
-    if {$stale && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
-    }
+    return $touched
 }
+set touched [clear_stale_wires]
 puts "routed_eco: [llength $changed_cells] cells new or resized, $moved moved, wires of $touched nets removed"
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_2_eco_congestion.rpt
 
@@ -107,12 +112,9 @@ detailed_route -output_drc $build_dir/reports/6_2_eco_drt.rpt -drc_report_iter_s
     -verbose 1
 check_placement -verbose
 global_connect
-write_stage 6_2_eco
+write_stage 6_2_drt
 
-# timing on the new wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_2_eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/6_2_eco.spef
-}
+# timing on the new wires, extracted after the database is written
+define_process_corner -ext_model_index 0 X
+read_extracted 6_2_eco
 report_timing_summary 6_2_eco
