@@ -98,7 +98,50 @@ proc clear_stale_wires {} {
     return $touched
 }
 set touched [clear_stale_wires]
-puts "routed_eco: [llength $changed_cells] cells new or resized, $moved moved, wires of $touched nets removed"
+
+# The signal nets of the cells beside a new, resized or moved cell in its row, within 0.5 um, lose their wires too. On the build of commit
+# 4b79214 the ECO's detailed route stopped at its third pass, 58 minutes in, with DRT-1231 (a pin without an access
+# point) on a register's scan enable whose net the ECO had not touched, as the signoff command's notes on closing
+# report for ECOs on routed blocks; their remedy is to remove such nets' wires as well (run record 12).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set margin_x [expr {round(0.5 * $dbu)}]
+set rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [expr {[$box yMin] / $row_height_dbu}] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin_x}]
+    set x1 [expr {[$box xMax] + $margin_x}]
+    set row0 [expr {[$box yMin] / $row_height_dbu}]
+    set row1 [expr {([$box yMax] - 1) / $row_height_dbu}]
+    for {set row $row0} {$row <= $row1} {incr row} {
+        if {![dict exists $rows $row]} continue
+        foreach entry [dict get $rows $row] {
+            lassign $entry ex0 ex1 other
+            if {$ex1 > $x0 && $ex0 < $x1 && ![[$other getMaster] isBlock]} {
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+set cleared 0
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "routed_eco: [llength $changed_cells] cells new or resized, $moved moved, wires of $touched nets removed, and of $cleared nets of [dict size $neighbours] cells beside them"
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_2_eco_congestion.rpt
 
 # The clock tree's non-default rules are off, as in the first detailed route.
@@ -108,8 +151,35 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
-detailed_route -output_drc $build_dir/reports/6_2_eco_drt.rpt -drc_report_iter_step 1 -droute_end_iter $route_end_iter \
-    -verbose 1
+# A pin without an access point stops the router (DRT-1231). Its net then loses its wires and the route runs again,
+# up to three times; the pin is read from the stage's log, since the error names only its number.
+set log_file $build_dir/logs/routed_eco.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/6_2_eco_drt.rpt -drc_report_iter_step 1 \
+            -droute_end_iter $route_end_iter -verbose 1} message]} break
+    flush stdout
+    set pin ""
+    if {[file readable $log_file]} {
+        set handle [open $log_file]
+        foreach line [split [read $handle] "\n"] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $handle
+    }
+    if {$attempt >= 3 || $pin eq ""} {
+        error "routed_eco: detailed route failed: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "routed_eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "routed_eco: route attempt $attempt stopped at pin $pin without an access point; wires of net [$net getName] removed"
+}
 check_placement -verbose
 global_connect
 write_stage 6_2_drt
