@@ -677,3 +677,80 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 11_top_by_data_flow
+   * - partition sign-off again, signoff 1.6d
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     -
+     - +2.0 (FF)
+     -
+     - DRC pass
+     - 30,809
+     -
+     - gatesim 0 of 22 from all ones (bench's time-0 fall); SIGNOFF PASS, 29 checks, after commit 744bf14; 12_routed_eco_and_start_from_ones
+   * - routed ECO again on the build of commit 024ba47, without a whole global route
+     - ``crumhorn_mshr``
+     - ECO detailed route, pass 0
+     -
+     -
+     -
+     -
+     - 342,839 at 20%, 882,909 at 30% with an extraction in the session; 1,862 and 4,475 without
+     -
+     -
+     - 12_routed_eco_and_start_from_ones
+   * - top, build of commit 4b79214, detailed route
+     - ``crumhorn_mshr``
+     - detailed route
+     - -69.3
+     - -1,204
+     - -13.3
+     - 0
+     - 0 after 7 passes, 78 min
+     - 30,720
+     - 61.3%
+     - 12_routed_eco_and_start_from_ones
+   * - routed ECO, first run (commit 4b79214)
+     - ``crumhorn_mshr``
+     - ECO detailed route, pass 2
+     -
+     -
+     -
+     -
+     - stopped by DRT-1231 after 58 min
+     -
+     -
+     - 12_routed_eco_and_start_from_ones
+   * - full sign-off of the route before the ECO (8 cores, 3,568 s)
+     - ``crumhorn_mshr``
+     - sign-off
+     - -60.5
+     -
+     - -13.3 (FF), -2.7 (SS)
+     -
+     - DRC pass, LVS pass
+     -
+     -
+     - SIGNOFF FAIL, 23 checks passed; runs/signoff/crumhorn_mshr_4b79214_route.txt; 12_routed_eco_and_start_from_ones
+   * - flat timing of the route before the ECO
+     - both
+     - flat, extracted
+     - -60.5 (func SS); +77.1 across
+     -
+     - -16.6 (func FF), -13.6 (shift FF) across
+     -
+     -
+     -
+     -
+     - 12_routed_eco_and_start_from_ones
+   * - routed ECO, second run (commit e20f92e), on the way to the GDS
+     - ``crumhorn_mshr``
+     - final
+     - -44.9
+     - -550.5
+     - +1.3
+     -
+     - 0 after 5 passes, 60 min
+     - 30,904
+     - 61.3%
+     - 12_routed_eco_and_start_from_ones

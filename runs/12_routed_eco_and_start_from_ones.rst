@@ -1,0 +1,121 @@
+Routed ECO on the way to the GDS, and the bench's start from all ones
+====================================================================
+
+This record covers the partition's sign-off again after the top's RTL change of run record 11, a bench fix that the sign-off command's start from all ones asked for, the cause of the routed ECO's marker explosion, and the top built from commit 4b79214 with that ECO on the way to its GDS.
+
+The partition's sign-off from all ones
+--------------------------------------
+
+The top's ``levels`` check failed because the partition's sign-off report predates the top's RTL change of commit b1f62e7, so the partition was signed off again on its unchanged layout. At signoff 1.6d its ``gatesim`` check runs every bench run on both netlists from three random starts and from all ones, and it failed 0 of 22, every run at the same place::
+
+    FAIL  gatesim      0 of 22 items passed, 1912 s
+            fail synth/test=workload: fails from ones: BENCH FAIL cycle 4 bank 0: decision, load return or fill beat in reset or in the quiet period, ...
+
+A trace of the rebuilt netlist bench (``+trace_from=0 +trace_to=7``) showed load returns and ``l2_req_valid`` high up to cycle 4 and low from cycle 5, one cycle later than the reference model's reset takes effect. The bench counts a cycle at each falling edge of ``clk``. Its clock starts low at time 0, and from all ones it was high before that, so the bench saw a fall at time 0 and counted a cycle before the first rising edge; every later cycle number was one too high, and the model judged the outputs of edge 2, which the interface leaves free, as those of reset. The RTL's reset stages are as the interface says (three stages, registers at their reset values from edge 3).
+
+The bench now ignores a fall at time 0 (commit 744bf14). The netlist bench rebuilt from the sign-off run's flattened netlist with that change passed ``+test=workload`` and ``+test=reset`` from all ones and from a random start, and the full sign-off of the partition then ended in SIGNOFF PASS with 29 checks passed, gatesim 22 of 22 (runs/signoff/mshr_bank.txt; its last check ended 2,002 s after the start, on 4 cores). The four-state reset check (``scripts/four_state.sh``), which has its own bench, passed unchanged.
+
+Why the routed ECO's detailed route exploded
+--------------------------------------------
+
+The routed ECO of run record 11 extracted parasitics in its own session, repaired, and routed the touched nets incrementally; its first detailed-route pass read 882,909 markers at 30% and used 21 GB. That was put down to the whole global route it ran before the incremental one. Run again on the same database (the build of commit 024ba47) without the whole global route, it gave the same figures to the marker::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 342839 violations.
+    Completing 30% with 882909 violations.
+
+The final stage's script already says why: extraction drops the router's patches. The ECO's own extraction ran in the session whose database the detailed route then took, so the router met every patch-less wire again. The detailed route stage now extracts only after writing its database (``6_2_route.odb`` and ``6_2_route.spef``), and the ECO reads that SPEF and extracts only after writing its own database. On the same database and the same repairs (619 cells new or resized, 116 moved, wires of 1,051 nets removed), the first pass then read::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 1862 violations.
+    Completing 30% with 4475 violations.
+
+That run was stopped at 30% to leave memory for the top's route beside it (18 GB at that point). The router keeps the wires of untouched nets in its first passes (it routes only nets without wires while any net has its initial routing), so the ECO's first pass costs about as long as a whole first pass.
+
+The ECO is now on the way to the GDS (commit 4b79214): ``make`` runs the detailed route to ``6_2_route.odb``, the ECO to ``6_2_drt.odb``, and the final stage from there. The earlier timing round that re-routed the whole level (``route_eco.tcl``, run record 10) is removed.
+
+The top of commit 4b79214
+-------------------------
+
+The top was built again from its floorplan with the committed flow of commit 90c3779 (the arbiter's input buffers left to the placer, clock gates delayed to their tap's ungated registers, setup repaired again on the hold stage's global routes) and the routed ECO of commit 4b79214. The stages up to the hold stage gave the figures that the same flow gave in a scratch copy before, to the tenth of a picosecond.
+
+.. list-table:: Top stages, build of commit 4b79214 (flow reports at SS, hold at SS; slow and fast corners loaded)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+   * - placement
+     - -115.9
+     - -2,282
+     - +11.6
+     - 26,268
+   * - clock tree
+     - +2.0
+     - 0
+     - +4.3
+     - 29,293
+   * - global route, before repair
+     - -89.1
+     - -2,097
+     - -33.2
+     - 29,293
+   * - global route, repaired
+     - -39.2
+     - -373
+     - -33.2
+     - 29,331
+   * - hold stage, new global route
+     - -46.7
+     - -851
+     - -64.9
+     - 29,331
+   * - hold stage, repaired
+     - -39.2
+     - -506
+     - +6.2
+     - 30,720
+   * - detailed route, extracted
+     - -69.3
+     - -1,204
+     - -13.3
+     - 30,720
+
+The detailed route ended clean after seven passes (10,800, 1,364, 804, 9, 2, 2 and 0 markers) in 78 minutes on 6 threads, 14.7 GB. The layout carries 2,748 hold buffers (2,916 on the build of commit 024ba47, 9,030 on that of commit 36d8eb2).
+
+Of those, 1,160 sit on the chains from the die's input ports, on 515 of its 1,164 inputs: one on 359 ports, two to four on 20, and five or six on each of 136 L2 response ports (``l2_rsp_data``, ``l2_rsp_beat``). The L2 channel's registers stand in the east column, whose clock comes over the longest trunk wires; at FF the wires shrink less than the buffers that set the mean arrival, so those registers are clocked after the reference of the ports' 0 ps minimum input delay, and hold repair filled the difference with buffers on the port nets. That is the opposite of what the specification's budgets intend (hold at the ports met by balanced clocks), and it follows from balancing at SS alone.
+
+The worst setup paths on the extracted route start at the ``l2_req_ready`` port, whose 680 ps input delay counts from the register nearest the mean clock arrival. In the flow's two-corner session that register is one of the arbiter's gated message-buffer registers, clocked at 605.7 ps at SS, six buffers and a clock gate below the centre tap, while the L2 channel's registers, behind four delay buffers on the east tap, are clocked at 464.9 ps: the capture is 141 ps early against the port's reference. The gated branches below the shared file's and the arbiter's clock gates are three to four levels deep and make up much of the top's registers, so the mean lies near them; the balance step of the clock stage aimed every tap at the taps' mean on placement estimates, and not at the mean that the constraints take.
+
+Sign-off of the route before the ECO
+------------------------------------
+
+The first ECO on this build (commit 4b79214) repaired on the extracted wires and routed its nets clean in its first two passes, then stopped at the third, 58 minutes in::
+
+    [ERROR DRT-1231] Pin u_shared_file.reservations\[11\]$_SDFFE_PN0P_/SE does not have access point
+
+The register's scan enable net was not among the nets that the ECO had touched, as the signoff command's notes on closing describe for ECOs on routed blocks. While the ECO ran again, the detailed route before it (``6_2_route.odb``) was taken through the final stage's fill and GDS in a scratch checkout and signed off in full in every mode (runs/signoff/crumhorn_mshr_4b79214_route.txt, signoff 1.6d on 8 cores, 3,568 s). SIGNOFF FAIL, 23 checks passed:
+
+- passed: size, structure, design, equivalence, bench (14 of 14), placement, coverage, crossings, rtl, grid, gatesim (22 of 22, from three random starts and from all ones, with the bench fix above), macros, mutants, LVS, parasitics, corners, power, routing, DRC (3 of 3), exceptions, constrained, sdc and goals;
+- slack: setup -60.5 ps at SS on 33 endpoints, from the arbiter's granted message registers (``message_addr[26]``, clocked at 628.5 ps three levels below the message gate) into the shared file's sub-entry gate enables; hold -13.3 ps at FF on 14 endpoints, the worst a scan connection from an L2 read holder register (``u_l2_request.gen_bank[5].addr[9]``) into the scan input of an arbiter message-buffer register; hold -2.7 ps at SS on one scan path (``scan_in[34]``);
+- electrical: 215 pins over the 320 ps slew limit at SS (444 ps at worst), one pin at 93.5 fF against 92.16 fF, 23 slew pins at FF;
+- clocks: the clock slew at TT now passes on every pin (127.11 ps on 10 pins on the build of commit 024ba47, 248.98 ps on 58 on that of commit 36d8eb2), so its three pending rows failed as stale; the port skew and the rest pass;
+- levels passes now that the partition is signed off again, and its pending row failed as stale;
+- record: cell area, synthesis cells, timed endpoints and wire length differ from the figures recorded at the run of record 10;
+- ir: 4.23% on VDD and 5.29% on VSS against 2%, the two 'tool:' rows, read the same way as before at version 1.6d.
+
+Flat timing on the same route (``scripts/flat_timing.tcl`` in the sessions that ``scripts/flat_timing.sh`` runs, one at a time): func at SS setup -60.5 ps (+77.1 ps across a boundary, -79.9 ps on the build of commit 024ba47), hold -28.6 ps on a path inside a level that the script does not print (+4.1 ps across a boundary); func at FF hold -16.6 ps across a boundary (-9.4 ps before); shift at FF hold -13.6 ps across a boundary. Port budgets at SS are still over in the same places: the shared file's broadcast responses use up to 863.3 ps of 600 into banks 0 to 2, the request inputs of banks 4 and 5 586.0 and 590.1 ps of 540, and the scan inputs of banks 6 and 7 up to 689.7 ps of 600.
+
+The ECO's second run
+--------------------
+
+The ECO now also removes the wires of the signal nets of the cells beside each cell it adds, resizes or moves (in its row, within 0.5 um), and on DRT-1231 removes the named pin's net's wires and routes again, up to three times (commit e20f92e). The second run, from the same routed database:
+
+- ``repair_design`` on the extracted wires found 354 slew violations and resized 132 cells and inserted 132 buffers on 251 nets; ``repair_timing -setup`` took setup from -69.3 to -14.4 ps on its estimates (23 cells resized, one endpoint left: ``u_l2_request.skid_addr[7]`` behind ``l2_req_ready``); ``repair_timing -hold`` inserted 52 hold buffers for 46 endpoints at FF.
+- 338 cells new or resized, 54 moved; the wires of 527 nets whose pins changed or moved and of 808 nets of 738 cells beside them were removed.
+- The detailed route ended clean after five passes (10,962, 393, 162, 1 and 0 markers) in 60 minutes on 6 threads, 20 GB at its peak, without DRT-1231; the retry was not needed and so was not exercised.
+- On the extracted ECO route the flow's own two-corner report reads setup -44.9 ps (TNS -550.5 ps) and hold +1.3 ps, against -69.3 and -13.3 ps before, with 30,904 cells.
+
+The ECO's first pass marked nearly as much as the whole route's first pass (10,962 against 10,800 markers), since every new or moved cell sits among wires of the nets around it, and it took as long. It is still an ECO in the sense that matters here: the wires of every other net stay, and it ended in five passes against seven.
