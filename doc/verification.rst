@@ -265,7 +265,7 @@ Weak checks
 - ``req_ready`` low is not flagged in a bank while the model lists a displaced line of that bank, which lasts until 64 cycles after the line retires, nor within 40 cycles of an acceptance that may search. A probe on a copy of the RTL held ``req_ready`` low in the cycle after every acceptance while a buffer line of the bank was marked displaced. The shared and search runs, which displace lines in every bank they use, passed with it, and so did every other run except three. The filter run and both random runs failed with the check's own message (req_ready low with no search, store queue, replay, reset or test to hold it), so the fault was seen only where the check was not held off.
 - ``strided_accept_rate`` has no bound, so a bank that takes new lines into a full file more slowly still passes. With the probe above it fell from 0.522 to 0.462.
 - Only a store-only victim meets a beat at its displacement at a known cycle. A victim that holds loads, whose subentries go into the displace message, meets a beat there only by chance in the random runs.
-- Until commit 744bf14 the bench counted a cycle at a fall of ``clk`` at time 0, which a start with every variable at one gives before the first rising edge, so every cycle number was one too high and the reset checks judged the outputs of edge 2 as those of reset. Runs from zeros, and the sign-off command's runs from three random starts, passed; its's gate-level runs from all ones did, at cycle 4 of every run (run record 12). The bench now ignores that fall. Its own runs start from the simulator's default values only, so a start from all ones is seen only in the command's gate-level check.
+- Until commit 744bf14 the bench counted a cycle at a fall of ``clk`` at time 0, which a start with every variable at one gives before the first rising edge, so every cycle number was one too high and the reset checks judged the outputs of edge 2 as those of reset. Runs from zeros, and the sign-off command's runs from three random starts, passed; its gate-level runs from all ones failed at cycle 4 of every run (run record 12). The bench now ignores that fall. Its own runs start from the simulator's default values only, so a start from all ones is seen only in the command's gate-level check.
 
 Build time
 ----------
