@@ -119,3 +119,10 @@ The ECO now also removes the wires of the signal nets of the cells beside each c
 - On the extracted ECO route the flow's own two-corner report reads setup -44.9 ps (TNS -550.5 ps) and hold +1.3 ps, against -69.3 and -13.3 ps before, with 30,904 cells.
 
 The ECO's first pass marked nearly as much as the whole route's first pass (10,962 against 10,800 markers), since every new or moved cell sits among wires of the nets around it, and it took as long. It is still an ECO in the sense that matters here: the wires of every other net stay, and it ended in five passes against seven.
+
+Own checks on the new build
+---------------------------
+
+- ``make own-check-scan-top`` on the final database after the ECO: all 36 chains shift (32 partition chains of 1,262 flops, four top chains of 1,704 to 1,705), 47,203 scan flops in all.
+- ``make own-check-size``: 277,376 cells (8 x 30,809 + 30,904), 1.50 times the planned 185,000, the partition at 58.6% utilization, seven channels of 8.046 um (limit 12 um); sizes pass.
+- ``make own-check-ir`` on the sign-off output of the route before the ECO: the partitions' supply pins cut into 2,734 pieces of about 5.4 um, 17.04 mW a partition, 141.0 mW in all: 0.83% (5.8 mV) on VDD and 1.05% (7.4 mV) on VSS, against 2%. The sign-off command's own drop check read 4.23% and 5.29% on the same route.

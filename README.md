@@ -26,9 +26,9 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 744bf14 (layout of commit 8516659), runs/signoff/mshr_bank.txt |
 | Setup and hold in every mode, top, extracted | met | route before the ECO: -60.5 ps setup at SS (33 endpoints), -13.3 ps hold at FF (14 endpoints), -2.7 ps hold at SS (one scan path); after the ECO the flow's own report reads -44.9 and +1.3 ps | full `signoff run` on the route of the build of commit 4b79214 before its ECO, runs/signoff/crumhorn_mshr_4b79214_route.txt; the ECO's report, runs/12_routed_eco_and_start_from_ones.rst |
 | Setup and hold in every mode, flat, extracted | met | route before the ECO of the build of commit e20f92e: setup -60.5 ps at SS (+77.1 ps across a boundary), hold -28.6 ps at SS inside a level, -16.6 ps at FF across a boundary (func, bist), -13.6 ps in shift at FF | `scripts/flat_timing.tcl` in the sessions of `scripts/flat_timing.sh`, runs/12_routed_eco_and_start_from_ones.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the whole route of the build of commit 024ba47 | `make own-check-scan-top`, runs/11_top_by_data_flow.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database of the build of commit e20f92e | `make own-check-scan-top`, runs/12_routed_eco_and_start_from_ones.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66%; top 1.01% on VDD and 1.22% on VSS by `scripts/top_ir.py` on the whole route of the build of commit 36d8eb2 (the sign-off check reads 4.24% and 5.31%, see Use); not run on the build of commit 024ba47 | partition sign-off at commit 8516659, runs/06_partition_routed.rst, runs/10_top_full_route_and_routed_round.rst |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% (VDD) and 0.62% (VSS); top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` on the route of the build of commit 4b79214 before its ECO (the sign-off check reads 4.23% and 5.29% on it, see Use) | partition sign-off at commit 744bf14, runs/signoff/mshr_bank.txt; `make own-check-ir` on that route's sign-off output, runs/12_routed_eco_and_start_from_ones.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | `signoff run --only coverage`, `bash .ci/run` on a clean clone at commit 409b88c |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | `signoff run --only mutants` at the top, `bash .ci/run` on a clean clone at commit 409b88c; the full partition run at commit 8516659, doc/verification.rst |
 
@@ -41,8 +41,8 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 - Electrical, route before the ECO: 215 pins over the 320 ps slew limit at SS (444 ps at worst), one pin at 93.5 fF against 92.16 fF. The ECO repaired 354 slew violations on the extracted wires; its result was not signed off when this was written.
 - Port budgets in flat timing (func at SS, route before the ECO of the build of commit e20f92e): the shared file's broadcast responses use up to 863.3 ps of 600 into banks 0 to 2, the request inputs of banks 4 and 5 up to 590.1 ps of 540, and the scan inputs of banks 6 and 7 up to 689.7 ps of 600. On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
 - Flat hold across a partition boundary at FF: -16.6 ps in func and bist, -13.6 ps in shift, on the route before the ECO (-9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS.
-- The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d on the route of the build of commit 4b79214, it read 4.23% and 5.29%. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use), last run on the build of commit 36d8eb2.
-- Not run on the build of commit e20f92e: `make signoff` from a clean checkout, the own checks (scan shift, macro read, size, own drop check) and the hand-off views. `signoff run --release` has not been run.
+- The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d on the route of the build of commit 4b79214, it read 4.23% and 5.29%. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use) and reads 0.83% and 1.05% on that route.
+- Not run on the build of commit e20f92e: `make signoff` from a clean checkout and the hand-off views; the own drop check ran on its route before the ECO, and the scan shift (all 36 chains) and size checks on its final database pass. `signoff run --release` has not been run.
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
 ## Layout
