@@ -126,3 +126,75 @@ Own checks on the new build
 - ``make own-check-scan-top`` on the final database after the ECO: all 36 chains shift (32 partition chains of 1,262 flops, four top chains of 1,704 to 1,705), 47,203 scan flops in all.
 - ``make own-check-size``: 277,376 cells (8 x 30,809 + 30,904), 1.50 times the planned 185,000, the partition at 58.6% utilization, seven channels of 8.046 um (limit 12 um); sizes pass.
 - ``make own-check-ir`` on the sign-off output of the route before the ECO: the partitions' supply pins cut into 2,734 pieces of about 5.4 um, 17.04 mW a partition, 141.0 mW in all: 0.83% (5.8 mV) on VDD and 1.05% (7.4 mV) on VSS, against 2%. The sign-off command's own drop check read 4.23% and 5.29% on the same route.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/crumhorn_mshr.toml -j 14 --record`` on the final database of the build of commit e20f92e, the make product with the ECO (runs/signoff/crumhorn_mshr.txt):
+
+.. list-table:: Route before the ECO and after it, sign-off figures
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO
+     - After the ECO
+   * - setup at SS
+     - -60.5 ps, 33 endpoints
+     - -22.5 ps, 13 endpoints (``l2_req_ready`` into ``l2_req_addr``)
+   * - hold at FF
+     - -13.3 ps, 14 endpoints
+     - -1.3 ps, 1 endpoint (``scan_in[33]`` into a shared-file register's scan input)
+   * - hold at TT
+     - met
+     - -0.6 ps, the same endpoint
+   * - hold at SS
+     - -2.7 ps, 1 endpoint
+     - met
+   * - slew pins at SS, TT, FF
+     - 215, 1, 23 (444 ps at worst)
+     - 26, 5, 3 (430 ps at worst)
+   * - capacitance pins
+     - 1 (93.5 fF)
+     - 0
+
+The remaining setup misses are the L2 channel's request registers on the east tap, clocked at 464.4 ps at SS, against the reference of the port delays, a shared-file register at 585.6 ps. The clock report on the final database with the sign-off SPEF (``scripts/clock_report.sh``) shows why: the top's registers have a mean arrival of 585.5 ps at SS and 332.0 ps at FF on the extracted wires, against about 480 and 258 ps on placement estimates at the hold stage, so the clock stage's balance, made on estimates, is about 100 ps off at SS; and the partitions lie 23.0 to 94.3 ps before the top's mean at SS and -32.0 to +13.6 ps about it at FF.
+
+.. list-table:: Clock arrivals on the final database, extracted (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, min to max
+     - p10 to p90
+     - Top's clock gates, mean
+     - Partition means from the top's
+     - Worst clock pin slew of the top's registers
+   * - SS
+     - 465.2 to 686.4
+     - 531.6 to 615.7
+     - 486.0
+     - -94.3 to -23.0
+     - 64.5
+   * - FF
+     - 279.5 to 386.3
+     - 302.5 to 350.1
+     - 284.4
+     - -32.0 to +13.6
+     -
+
+Flat timing after the ECO (``scripts/flat_timing.sh``, runs/flat_timing/): func at SS setup -17.3 ps (+57.4 ps across a boundary), hold -25.3 ps inside a level and +1.3 ps across a boundary; the port budgets are over as before, the shared file's responses up to 864.2 ps of 600 into bank 1, the request tags of banks 5 and 7 up to 611.6 ps of 540, and the scan inputs of bank 6 661.7 ps of 600.
+
+The run ended in SIGNOFF FAIL with 26 checks passed (DRC, LVS, routing, gatesim, bench, coverage, mutants and the clocks among them, the clock slew at TT included); failed: slack and electrical (items as in the table above, the nine capacitance rows now stale), and levels::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mshr_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's GDS was written again by make at 07:13, in the same ``make crumhorn_mshr-gds`` that ran the ECO, after the partition's sign-off had judged the earlier file; its rule follows file dates, and the partition's layout did not change. With that link missing the run counted no partition power (``note: the power of mshr_bank is only what Liberty and power.macro_mw state``), so its drop check passed at a fraction of the real current; that pass is not taken, and the two 'tool:' rows stay with the figures of the route before the ECO. The partition's sign-off was not run again on the new file in this session.
+
+Flat timing after the ECO in every mode (runs/flat_timing/): setup -17.3 ps at SS in func and bist (+57.4 ps across a boundary), shift met; hold -25.3 ps at SS inside a level, and across a boundary -19.5 ps at FF in func and bist and -15.9 ps in shift at FF.
+
+What is left, and where it points
+---------------------------------
+
+- Clock: balance the taps and partitions on extracted or global-route wires, against the same mean that the port constraints take, at both corners, and shorten the gated branches (drive the clock gates from higher in each tap's tree). This is the cause of the remaining setup misses at the L2 ports, of the hold buffers on port nets, and of the flat hold misses at FF.
+- Port budgets: the shared file's broadcast responses (up to 864 ps of 600) need the response registers nearer the far partitions or a buffered route on the upper layers; the request and scan ports follow the clock balance.
+- Flow: the partition's GDS rule should follow content, like the stages, so that the top's build does not rewrite it after the partition's sign-off.

@@ -754,3 +754,25 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 30,904
      - 61.3%
      - 12_routed_eco_and_start_from_ones
+   * - full sign-off after the routed ECO (14 cores, about 2,980 s)
+     - ``crumhorn_mshr``
+     - sign-off
+     - -22.5
+     -
+     - -1.3 (FF), -0.6 (TT)
+     -
+     - DRC pass, LVS pass
+     - 30,904
+     - 61.3%
+     - SIGNOFF FAIL, 26 checks passed (levels failed: partition GDS rewritten); runs/signoff/crumhorn_mshr.txt; 12_routed_eco_and_start_from_ones
+   * - flat timing after the routed ECO
+     - both
+     - flat, extracted
+     - -17.3 (func SS); +57.4 across
+     -
+     - -19.5 (func FF), -15.9 (shift FF) across
+     -
+     -
+     -
+     -
+     - runs/flat_timing/; 12_routed_eco_and_start_from_ones

@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze); after freeze the top's second fill stage was copied once for each pair of partitions, with the same cycles at every port, for the fill ports' budget (run record 11). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode at commit 744bf14 ends in SIGNOFF PASS (29 checks passed, runs/signoff/mshr_bank.txt); the bench needed one fix for the command's start from all ones (run record 12). The top is built by data flow, with its bank, fill, L2 and control registers in placement regions and a clock trunk with a driver at each partition's clock pin (run record 11), and its last violations are now repaired by a routed ECO on the way to its GDS (run record 12). Its build of commit e20f92e routes clean in seven passes, and the ECO, with 338 cells new or resized, routes clean again in five: the flow's own report reads setup -44.9 ps at SS and hold +1.3 ps, against -69.3 and -13.3 ps before the ECO. The full sign-off of the route before the ECO (runs/signoff/crumhorn_mshr_4b79214_route.txt) passes 23 checks, DRC, LVS, gatesim and the clock slew among them, and fails on setup (-60.5 ps at SS), hold (-13.3 ps at FF), slew and capacitance, and the drop check's two 'tool:' rows. `make signoff` from a clean checkout has not been run end to end. Open items are listed below.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze); after freeze the top's second fill stage was copied once for each pair of partitions, with the same cycles at every port, for the fill ports' budget (run record 11). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode at commit 744bf14 ends in SIGNOFF PASS (29 checks passed, runs/signoff/mshr_bank.txt); the bench needed one fix for the command's start from all ones (run record 12). The top is built by data flow, with its bank, fill, L2 and control registers in placement regions and a clock trunk with a driver at each partition's clock pin (run record 11), and its last violations are now repaired by a routed ECO on the way to its GDS (run record 12). Its build of commit e20f92e routes clean in seven passes, and the ECO, with 338 cells new or resized, routes clean again in five: the flow's own report reads setup -44.9 ps at SS and hold +1.3 ps, against -69.3 and -13.3 ps before the ECO. Its full sign-off after the ECO (runs/signoff/crumhorn_mshr.txt) passes 26 checks and fails on setup -22.5 ps at SS (13 endpoints at the L2 request port), hold -1.3 ps at FF (one scan input), 26 slew pins at SS, and the levels check, since make wrote the partition's GDS again after the partition's sign-off. The full sign-off of the route before the ECO (runs/signoff/crumhorn_mshr_4b79214_route.txt) passes 23 checks, DRC, LVS, gatesim and the clock slew among them, and fails on setup (-60.5 ps at SS), hold (-13.3 ps at FF), slew and capacitance, and the drop check's two 'tool:' rows. `make signoff` from a clean checkout has not been run end to end. Open items are listed below.
 
 ## Targets
 
@@ -24,8 +24,8 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400) | full `signoff run` on the route of the build of commit 4b79214 (size and goals pass), runs/signoff/crumhorn_mshr_4b79214_route.txt |
 | SLVT share, each level | at most 28% | 11.5% partition routed, 11.6% top after the routed ECO | partition at commit 8516659, top build of commit e20f92e; runs/06_partition_routed.rst, runs/12_routed_eco_and_start_from_ones.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 744bf14 (layout of commit 8516659), runs/signoff/mshr_bank.txt |
-| Setup and hold in every mode, top, extracted | met | route before the ECO: -60.5 ps setup at SS (33 endpoints), -13.3 ps hold at FF (14 endpoints), -2.7 ps hold at SS (one scan path); after the ECO the flow's own report reads -44.9 and +1.3 ps | full `signoff run` on the route of the build of commit 4b79214 before its ECO, runs/signoff/crumhorn_mshr_4b79214_route.txt; the ECO's report, runs/12_routed_eco_and_start_from_ones.rst |
-| Setup and hold in every mode, flat, extracted | met | route before the ECO of the build of commit e20f92e: setup -60.5 ps at SS (+77.1 ps across a boundary), hold -28.6 ps at SS inside a level, -16.6 ps at FF across a boundary (func, bist), -13.6 ps in shift at FF | `scripts/flat_timing.tcl` in the sessions of `scripts/flat_timing.sh`, runs/12_routed_eco_and_start_from_ones.rst |
+| Setup and hold in every mode, top, extracted | met | after the routed ECO: -22.5 ps setup at SS (13 endpoints), -1.3 ps hold at FF and -0.6 ps at TT (one scan input); before it -60.5 ps and -13.3 ps | full `signoff run` on the final database of the build of commit e20f92e, runs/signoff/crumhorn_mshr.txt; the route before the ECO, runs/signoff/crumhorn_mshr_4b79214_route.txt |
+| Setup and hold in every mode, flat, extracted | met | build of commit e20f92e after the ECO: setup -17.3 ps at SS (+57.4 ps across a boundary), hold -25.3 ps at SS inside a level, -19.5 ps at FF across a boundary (func, bist), -15.9 ps in shift at FF | `scripts/flat_timing.sh`, runs/flat_timing/, runs/12_routed_eco_and_start_from_ones.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database of the build of commit e20f92e | `make own-check-scan-top`, runs/12_routed_eco_and_start_from_ones.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
 | Static IR drop | 3% (2% top, 1% partition) | partition 0.66% (VDD) and 0.62% (VSS); top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` on the route of the build of commit 4b79214 before its ECO (the sign-off check reads 4.23% and 5.29% on it, see Use) | partition sign-off at commit 744bf14, runs/signoff/mshr_bank.txt; `make own-check-ir` on that route's sign-off output, runs/12_routed_eco_and_start_from_ones.rst |
@@ -36,11 +36,12 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- Top setup and hold, build of commit e20f92e: the route before its ECO signs off at -60.5 ps setup at SS (33 endpoints) and -13.3 ps hold at FF (14 endpoints, the worst a scan connection into the arbiter's message buffers); after the ECO the flow's own report reads -44.9 ps and +1.3 ps. The worst setup paths launch from the arbiter's granted-message registers, three clock levels below the message gate (628.5 ps at SS), into the shared file's sub-entry gate enables at the centre tap's leaves, and from the `l2_req_ready` port, whose 680 ps input delay counts from a register near the mean arrival of all the top's registers while the L2 channel's east tap is clocked about 140 ps earlier. The clock stage balances taps at SS on placement estimates against the taps' mean, not against the mean that the port constraints take, and the top's gated branches are three to four levels deep (run record 12).
+- Top setup and hold, build of commit e20f92e after its routed ECO: -22.5 ps setup at SS on 13 endpoints, all from the `l2_req_ready` port, and -1.3 ps hold at FF on one scan input (-60.5 and -13.3 ps before the ECO). The L2 channel's east tap is clocked at 464.4 ps at SS against the ports' reference at 585.6 ps, the mean of the top's registers on the extracted wires. The clock stage balanced taps on placement estimates, which read the top's registers about 100 ps early, and the top's gated branches are three to four levels deep (run record 12).
+- Levels: make wrote the partition's GDS again during the top's build, after the partition's sign-off judged it, so the top's `levels` check fails and that run counted no partition power. The partition GDS rule follows file dates; the partition's sign-off was not run again on the new file.
+- Electrical after the ECO: 26 pins over the 320 ps slew limit at SS (430 ps at worst), 5 at TT, 3 at FF; no capacitance pin over.
 - Hold buffers on port nets: 1,160 of the build's 2,748 hold buffers sit on the chains from 515 of the 1,164 die inputs, five or six on each of 136 L2 response ports, since the east column's registers are clocked late at FF against the ports' reference. The specification's budgets intend hold at the ports met by balanced clocks (run record 12).
-- Electrical, route before the ECO: 215 pins over the 320 ps slew limit at SS (444 ps at worst), one pin at 93.5 fF against 92.16 fF. The ECO repaired 354 slew violations on the extracted wires; its result was not signed off when this was written.
 - Port budgets in flat timing (func at SS, route before the ECO of the build of commit e20f92e): the shared file's broadcast responses use up to 863.3 ps of 600 into banks 0 to 2, the request inputs of banks 4 and 5 up to 590.1 ps of 540, and the scan inputs of banks 6 and 7 up to 689.7 ps of 600. On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
-- Flat hold across a partition boundary at FF: -16.6 ps in func and bist, -13.6 ps in shift, on the route before the ECO (-9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS.
+- Flat hold across a partition boundary at FF after the ECO: -19.5 ps in func and bist, -15.9 ps in shift (-16.6 and -13.6 ps before it, -9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS.
 - The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d on the route of the build of commit 4b79214, it read 4.23% and 5.29%. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use) and reads 0.83% and 1.05% on that route.
 - Not run on the build of commit e20f92e: `make signoff` from a clean checkout and the hand-off views; the own drop check ran on its route before the ECO, and the scan shift (all 36 chains) and size checks on its final database pass. `signoff run --release` has not been run.
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
