@@ -198,3 +198,8 @@ What is left, and where it points
 - Clock: balance the taps and partitions on extracted or global-route wires, against the same mean that the port constraints take, at both corners, and shorten the gated branches (drive the clock gates from higher in each tap's tree). This is the cause of the remaining setup misses at the L2 ports, of the hold buffers on port nets, and of the flat hold misses at FF.
 - Port budgets: the shared file's broadcast responses (up to 864 ps of 600) need the response registers nearer the far partitions or a buffered route on the upper layers; the request and scan ports follow the clock balance.
 - Flow: the partition's GDS rule should follow content, like the stages, so that the top's build does not rewrite it after the partition's sign-off.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 5f5cf98 with an empty HOME passed 9 of 9 steps in 838 s, with the bench fix of this record: top bench 14 of 14, coverage 100% (911 lines, 393 branches at the top; 551 and 253 at the partition), mutants 28 of 30 and 20 of 20 at the top, the four-state check and its bad case, the bench's bad case, the top's synthesis, the partition's flow through placement, and both early sign-offs.

@@ -776,3 +776,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - runs/flat_timing/; 12_routed_eco_and_start_from_ones
+   * - CI on a clean clone, empty HOME (838 s, 9 of 9 steps), commit 5f5cf98
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench, coverage 100% (911/393 top, 551/253 partition), mutants 28 of 30 and 20 of 20; 12_routed_eco_and_start_from_ones
