@@ -40,7 +40,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 - Levels: make wrote the partition's GDS again during the top's build, after the partition's sign-off judged it, so the top's `levels` check fails and that run counted no partition power. The partition GDS rule follows file dates; the partition's sign-off was not run again on the new file.
 - Electrical after the ECO: 26 pins over the 320 ps slew limit at SS (430 ps at worst), 5 at TT, 3 at FF; no capacitance pin over.
 - Hold buffers on port nets: 1,160 of the build's 2,748 hold buffers sit on the chains from 515 of the 1,164 die inputs, five or six on each of 136 L2 response ports, since the east column's registers are clocked late at FF against the ports' reference. The specification's budgets intend hold at the ports met by balanced clocks (run record 12).
-- Port budgets in flat timing (func at SS, route before the ECO of the build of commit e20f92e): the shared file's broadcast responses use up to 863.3 ps of 600 into banks 0 to 2, the request inputs of banks 4 and 5 up to 590.1 ps of 540, and the scan inputs of banks 6 and 7 up to 689.7 ps of 600. On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
+- Port budgets in flat timing (func at SS, build of commit e20f92e after its ECO, runs/flat_timing/func.SS.txt): the shared file's broadcast responses use up to 864.2 ps of 600 into bank 1, the request tags of banks 5 and 7 up to 611.6 ps of 540, and the scan inputs of bank 6 661.7 ps of 600. On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
 - Flat hold across a partition boundary at FF after the ECO: -19.5 ps in func and bist, -15.9 ps in shift (-16.6 and -13.6 ps before it, -9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS.
 - The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d on the route of the build of commit 4b79214, it read 4.23% and 5.29%. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use) and reads 0.83% and 1.05% on that route.
 - Not run on the build of commit e20f92e: `make signoff` from a clean checkout and the hand-off views; the own drop check ran on its route before the ECO, and the scan shift (all 36 chains) and size checks on its final database pass. `signoff run --release` has not been run.
