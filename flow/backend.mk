@@ -24,8 +24,13 @@ $(BANK_DIR)/6_final.odb: $(BANK_DIR)/6_2_drt.odb $(BANK_DIR)/6_final.stamp
 $(BANK_DIR)/6_final.def $(BANK_DIR)/6_final.v: $(BANK_DIR)/6_final.odb
 
 # The buffer macros have no layout in the kit and stay empty cells.
-# The GDS follows the database, since the DEF that the final stage writes beside it has no recipe of its own.
-$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb flow/lib/gds.py
+# The GDS follows the database, since the DEF that the final stage writes beside it has no recipe of its own. The
+# script enters by its content (a stamp), so that a new checkout, which dates every file anew, leaves a signed-off
+# GDS alone.
+$(BANK_DIR)/6_gds.stamp: FORCE
+	$(call content_stamp,flow/lib/gds.py)
+
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_gds.stamp
 	$(PYTHON_EXE) flow/lib/gds.py $(BANK_DIR)/6_final.def $@ mshr_bank 'fakeregfile_.*' > $(BANK_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(BANK_DIR)/logs/gds.log; exit 1; }
 

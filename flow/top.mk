@@ -13,7 +13,7 @@ $(TOP_DIR)/6_1_grt.odb: $(TOP_DIR)/6_cts.odb $(TOP_DIR)/6_1_grt.stamp
 
 # Hold is repaired on the global routes before the detailed route, which starts from that database.
 $(TOP_DIR)/6_1_hold.stamp: FORCE
-	$(call content_stamp,flow/lib/hold.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
+	$(call content_stamp,flow/lib/hold.tcl flow/crumhorn_mshr/route.tcl flow/crumhorn_mshr/rebalance.tcl $(call level_files,crumhorn_mshr))
 
 $(TOP_DIR)/6_1_hold.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_DIR)/6_1_hold.stamp
 	$(call run_openroad,crumhorn_mshr,hold)
@@ -52,7 +52,10 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 # it have no layout in the kit and stay empty cells.
 # The GDS follows the database, since the DEF that the final stage writes beside it has no recipe of its own, and
 # make would take its date from before that stage ran.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_ROOT)/mshr_bank/6_final.gds flow/lib/gds.py
+$(TOP_DIR)/6_gds.stamp: FORCE
+	$(call content_stamp,flow/lib/gds.py)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_ROOT)/mshr_bank/6_final.gds $(TOP_DIR)/6_gds.stamp
 	$(PYTHON_EXE) flow/lib/gds.py $(TOP_DIR)/6_final.def $@ crumhorn_mshr 'fakeregfile_.*' \
 		$(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef $(BUILD_ROOT)/mshr_bank/6_final.gds \
 		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }

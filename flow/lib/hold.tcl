@@ -15,6 +15,13 @@ global_route -congestion_report_file $build_dir/reports/6_1_hold_congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary 6_1_hold_before_repair
 
+# a level's clock balance on the global routes, where it has one
+if {[file exists $flow_dir/$design/rebalance.tcl]} {
+    source $flow_dir/$design/rebalance.tcl
+    estimate_parasitics -global_routing
+    report_timing_summary 6_1_hold_rebalanced
+}
+
 # The new global routes differ from those on which the global route stage repaired setup. On the top's arbiter
 # path into the granted message setup fell from -28.5 ps there to -156.7 ps on them, so slew, capacitance and
 # setup are repaired again first. Then hold is repaired at FF with the clock stage's margin while setup is kept at
