@@ -787,3 +787,58 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - bench, coverage 100% (911/393 top, 551/253 partition), mutants 28 of 30 and 20 of 20; 12_routed_eco_and_start_from_ones
+   * - partition from an empty build folder, commit bbdc900 (6 threads, about 20 min)
+     - ``mshr_bank``
+     - final
+     - +52.1
+     - 0
+     - +1.5
+     -
+     -
+     - 149,806 with fill
+     - 59.2%
+     - 13_clock_balance_on_global_routes
+   * - full partition sign-off of that build (6 cores)
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     -
+     - +2.0 (FF)
+     -
+     - DRC pass, LVS pass
+     -
+     -
+     - SIGNOFF PASS, 29 checks passed; runs/signoff/mshr_bank.txt; 13_clock_balance_on_global_routes
+   * - top hold stage, balance on the global routes, first run
+     - ``crumhorn_mshr``
+     - hold stage (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signal 8 in the detailed placer at the first delay buffer; 13_clock_balance_on_global_routes
+   * - top hold stage, partition delays in front of their pin drivers
+     - ``crumhorn_mshr``
+     - hold stage
+     - -26.9
+     -
+     -
+     -
+     -
+     - 30,115
+     -
+     - west taps delayed twice (698 to 711 ps against 598.9); not taken; 13_clock_balance_on_global_routes
+   * - top hold stage, partition delays at their clock pins (committed step)
+     - ``crumhorn_mshr``
+     - hold stage
+     - -15.7
+     - -59
+     - +9.9
+     -
+     -
+     - 30,323
+     - 61.3%
+     - taps and partitions 585.8 to 625.1 ps at SS (489.0 to 598.9 before); 13_clock_balance_on_global_routes

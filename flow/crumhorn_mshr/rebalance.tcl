@@ -85,11 +85,12 @@ proc rebalance_means {} {
         }
         dict set means tap_$tap [list [rebalance_mean $values] $loads [llength $values]]
     }
+    # A partition's delay goes in front of its own clock pin: its pin driver also feeds the taps nearest to it,
+    # and a delay in front of the driver, with the taps' own, delayed those taps twice (the west taps 100 ps past
+    # the latest in the first run of this stage).
     dict for {name entry} $rebalance_partitions {
         lassign $entry pin iterm
-        set driver [rebalance_leaf_driver [$iterm getNet]]
-        dict set means $name [list [expr {[rebalance_arrival $pin] + $rebalance_insertion}] \
-            [list [get_pins [$driver getName]/A]] 1]
+        dict set means $name [list [expr {[rebalance_arrival $pin] + $rebalance_insertion}] [list $pin] 1]
     }
     set all [lmap entry $rebalance_registers {rebalance_arrival [lindex $entry 0]}]
     set all [lsearch -all -inline -not -exact $all ""]
@@ -111,6 +112,9 @@ for {set round 0} {$round < 5} {incr round} {
     }
     if {$round == 4 || $rebalance_target - $earliest < 15e-12} break
     global_route -start_incremental
+    # The detailed placer's grid must exist before insert_buffer legalises a buffer in front of one load, or
+    # that stops in dpl::Opendp::pointOffMacro (signal 8).
+    detailed_placement
     dict for {name entry} $means {
         lassign $entry arrival loads
         set gap [expr {$rebalance_target - $arrival}]
