@@ -77,3 +77,20 @@ Its third run (the committed step):
      - +9.9
      - 30,323
      - 992 since the global route: 56 delay buffers, then 936 in repair, 449 of them hold buffers (RSZ-0032)
+
+Route, ECO and sign-off of the top
+----------------------------------
+
+``make crumhorn_mshr-gds crumhorn_mshr-final`` then ran the detailed route (clean after five passes: 10,171, 1,306, 758, 17 and 0 markers, 33 minutes on 6 threads), the routed ECO and the final stage. On the route's extracted wires the flow's report read setup -124.1 ps and hold -28.8 ps; the ECO repaired 332 slew violations, took setup to +5.0 ps on its estimates and inserted 1,226 hold buffers for 682 endpoints (1,521 cells new or resized, 54 moved, wires of 1,734 nets and of 835 neighbouring nets removed) and routed clean again after five passes (10,496, 398, 163, 3, 0) in 26 minutes. The final stage read setup -116.4 ps and hold +0.5 ps, 31,666 cells.
+
+The clock report on the final database with its SPEF (``scripts/clock_report.sh``) puts the top's registers at a mean of 589.7 ps at SS and 333.5 ps at FF; the partitions lie -27.3 to +39.2 ps from that mean at SS (-94.3 to -23.0 ps on the build of commit e20f92e) and +10.1 to +43.3 ps at FF (-32.0 to +13.6 ps). Registers under ``u_l2_request`` have a mean of 592.2 ps at SS; the register ``l2_req_addr[24]`` on the east tap is clocked at 485.9 ps on the sign-off's early capture path below, so the east tap is not yet balanced on the extracted wires as it was on the global routes (594.0 ps); that was not looked into further in this session.
+
+``signoff run signoff/crumhorn_mshr.toml -j 14 --record`` on that final database (runs/signoff/crumhorn_mshr.txt, 1,335 s to its last check): SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing, gatesim, bench, coverage, mutants and the clocks among them.
+
+- Hold passes in every mode at every corner (+0.5 ps at FF; -1.3 ps before). The six hold rows are removed.
+- ``levels`` passes on the partition, signed off on this build's GDS; only the stale pending row failed, and it is removed.
+- Slew: 14 pins over at SS (worst 345.5 ps against 320), none at TT or FF (26, 5 and 3 before).
+- Setup: -116.4 ps at SS in func and bist, 42 endpoints. The worst path runs from ``u_l2_request.read_held[1]``, clocked at 590.4 ps on bank 1's tap at the west end, to ``l2_req_addr[24]`` in the east column, clocked at 485.9 ps past the period's edge: 1.13 ns of data over about 400 um, through four BUFx6f repeaters and two levels of selection. The register stands in bank 1's placement region by the floorplan's grouping, and the selection into the request address has no register between the two ends. The clock skew on that path is 104.5 ps against it. This is the next cause to fix: the read-hold registers belong with the L2 channel in the east column, or the selection needs a stage.
+- Drop: the command reads 4.23% on VDD and 5.29% on VSS with the partitions' power counted (141.2 mW), as on the route of the build of commit 4b79214; the two 'tool:' rows stay.
+
+Not run on this build in this session: flat timing, the top's hand-off views and pin order, and ``signoff run --release``. ``make own-checks`` was started on it after the sign-off; its result is not in this record.

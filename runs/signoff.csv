@@ -3,18 +3,18 @@ crumhorn_mshr,bench_accept_rate,1
 crumhorn_mshr,bench_bist_cycles,3058
 crumhorn_mshr,bench_shared_answer_cycles,7
 crumhorn_mshr,bench_strided_accept_rate,0.522
-crumhorn_mshr,cell_area_um2,5072.67
+crumhorn_mshr,cell_area_um2,5130.18
 crumhorn_mshr,core_area_um2,118091
 crumhorn_mshr,die_area_um2,118363
 crumhorn_mshr,excepted_endpoints,0
 crumhorn_mshr,exceptions,4
-crumhorn_mshr,hold_slack_ns,-0.001294
+crumhorn_mshr,hold_slack_ns,0.000546
 crumhorn_mshr,period_ns,1.25
-crumhorn_mshr,power_mw,4.76299
-crumhorn_mshr,setup_slack_ns,-0.022484
+crumhorn_mshr,power_mw,141.233
+crumhorn_mshr,setup_slack_ns,-0.11636
 crumhorn_mshr,synth_cells,21607
 crumhorn_mshr,timed_endpoints,57105
-crumhorn_mshr,wire_length_um,727928
+crumhorn_mshr,wire_length_um,729500
 mshr_bank,bench_accept_rate,1
 mshr_bank,bench_bist_cycles,3058
 mshr_bank,bench_shared_answer_cycles,7

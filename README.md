@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze); after freeze the top's second fill stage was copied once for each pair of partitions, with the same cycles at every port, for the fill ports' budget (run record 11). The partition has been routed to GDS, and a full `signoff run signoff/mshr_bank.toml` in every mode at commit 744bf14 ends in SIGNOFF PASS (29 checks passed, runs/signoff/mshr_bank.txt); the bench needed one fix for the command's start from all ones (run record 12). The top is built by data flow, with its bank, fill, L2 and control registers in placement regions and a clock trunk with a driver at each partition's clock pin (run record 11), and its last violations are now repaired by a routed ECO on the way to its GDS (run record 12). Its build of commit e20f92e routes clean in seven passes, and the ECO, with 338 cells new or resized, routes clean again in five: the flow's own report reads setup -44.9 ps at SS and hold +1.3 ps, against -69.3 and -13.3 ps before the ECO. Its full sign-off after the ECO (runs/signoff/crumhorn_mshr.txt) passes 26 checks and fails on setup -22.5 ps at SS (13 endpoints at the L2 request port), hold -1.3 ps at FF (one scan input), 26 slew pins at SS, and the levels check, since make wrote the partition's GDS again after the partition's sign-off. The full sign-off of the route before the ECO (runs/signoff/crumhorn_mshr_4b79214_route.txt) passes 23 checks, DRC, LVS, gatesim and the clock slew among them, and fails on setup (-60.5 ps at SS), hold (-13.3 ps at FF), slew and capacitance, and the drop check's two 'tool:' rows. `make signoff` from a clean checkout has not been run end to end. Open items are listed below.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). Both levels were built again from an empty build folder: the partition repeated its figures and its full `signoff run` ends in SIGNOFF PASS with 29 checks passed (commit bbdc900, runs/signoff/mshr_bank.txt). The top's hold stage now balances its clock taps and the partitions on the global routes (run record 13). Its build of commit 8ba52d8, with the routed ECO, routes clean, and its full `signoff run` (runs/signoff/crumhorn_mshr.txt) ends in SIGNOFF FAIL with 25 checks passed: hold passes in every mode and corner, `levels` passes on the partition, DRC and LVS pass; setup misses by 116.4 ps at SS on 42 endpoints (the L2 read-hold registers in the west partitions' regions into the L2 request address in the east column), 14 pins exceed the slew limit at SS, and the drop check keeps its two 'tool:' rows. Flat timing, the top's hand-off views and `signoff run --release` were not run on that build. Open items are listed below; figures below that name older builds are from those builds.
 
 ## Targets
 
