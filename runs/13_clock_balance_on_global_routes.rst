@@ -93,4 +93,6 @@ The clock report on the final database with its SPEF (``scripts/clock_report.sh`
 - Setup: -116.4 ps at SS in func and bist, 42 endpoints. The worst path runs from ``u_l2_request.read_held[1]``, clocked at 590.4 ps on bank 1's tap at the west end, to ``l2_req_addr[24]`` in the east column, clocked at 485.9 ps past the period's edge: 1.13 ns of data over about 400 um, through four BUFx6f repeaters and two levels of selection. The register stands in bank 1's placement region by the floorplan's grouping, and the selection into the request address has no register between the two ends. The clock skew on that path is 104.5 ps against it. This is the next cause to fix: the read-hold registers belong with the L2 channel in the east column, or the selection needs a stage.
 - Drop: the command reads 4.23% on VDD and 5.29% on VSS with the partitions' power counted (141.2 mW), as on the route of the build of commit 4b79214; the two 'tool:' rows stay.
 
-Not run on this build in this session: flat timing, the top's hand-off views and pin order, and ``signoff run --release``. ``make own-checks`` was started on it after the sign-off; its result is not in this record.
+Not run on this build in this session: flat timing, the top's hand-off views and pin order, and ``signoff run --release``. ``make own-checks`` on it after the sign-off passed: scan shift of all 36 chains at both levels (4 chains of 1,262 flops in each partition, 1,704 to 1,705 at the top), the macro read check, size, and ``scripts/top_ir.py`` at 0.83% on VDD and 1.05% on VSS at 141.0 mW.
+
+CI on a clean clone of commit 8ba52d8 with an empty HOME (``bash .ci/run``): 9 of 9 steps passed in 621 s.
