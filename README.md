@@ -36,9 +36,8 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- Top setup and hold, build of commit e20f92e after its routed ECO: -22.5 ps setup at SS on 13 endpoints, all from the `l2_req_ready` port, and -1.3 ps hold at FF on one scan input (-60.5 and -13.3 ps before the ECO). The L2 channel's east tap is clocked at 464.4 ps at SS against the ports' reference at 585.6 ps, the mean of the top's registers on the extracted wires. The clock stage balanced taps on placement estimates, which read the top's registers about 100 ps early, and the top's gated branches are three to four levels deep (run record 12).
-- Levels: make wrote the partition's GDS again during the top's build, after the partition's sign-off judged it, so the top's `levels` check fails and that run counted no partition power. The partition GDS rule follows file dates; the partition's sign-off was not run again on the new file.
-- Electrical after the ECO: 26 pins over the 320 ps slew limit at SS (430 ps at worst), 5 at TT, 3 at FF; no capacitance pin over.
+- Top setup, build of commit 8ba52d8 after its routed ECO: -116.4 ps at SS on 42 endpoints, from the L2 read-hold registers, which stand in the west partitions' placement regions, into the L2 request address registers in the east column (1.13 ns of data over about 400 um, 104.5 ps of clock skew against it). Hold passes in every mode and corner on that build (run record 13).
+- Electrical, build of commit 8ba52d8: 14 pins over the 320 ps slew limit at SS (345.5 ps at worst), none at TT or FF; no capacitance pin over.
 - Hold buffers on port nets: 1,160 of the build's 2,748 hold buffers sit on the chains from 515 of the 1,164 die inputs, five or six on each of 136 L2 response ports, since the east column's registers are clocked late at FF against the ports' reference. The specification's budgets intend hold at the ports met by balanced clocks (run record 12).
 - Port budgets in flat timing (func at SS, build of commit e20f92e after its ECO, runs/flat_timing/func.SS.txt): the shared file's broadcast responses use up to 864.2 ps of 600 into bank 1, the request tags of banks 5 and 7 up to 611.6 ps of 540, and the scan inputs of bank 6 661.7 ps of 600. On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
 - Flat hold across a partition boundary at FF after the ECO: -19.5 ps in func and bist, -15.9 ps in shift (-16.6 and -13.6 ps before it, -9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS.
