@@ -842,3 +842,58 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 30,323
      - 61.3%
      - taps and partitions 585.8 to 625.1 ps at SS (489.0 to 598.9 before); 13_clock_balance_on_global_routes
+   * - top detailed route, build of commit 8ba52d8 (6 threads, 33 min)
+     - ``crumhorn_mshr``
+     - detailed route, extracted
+     - -124.1
+     -
+     - -28.8
+     -
+     - 0 after 5 passes
+     - 30,323
+     - 61.3%
+     - 13_clock_balance_on_global_routes
+   * - top routed ECO and final, build of commit 8ba52d8 (26 min)
+     - ``crumhorn_mshr``
+     - final
+     - -116.4
+     - -1,015
+     - +0.5
+     -
+     - 0 after 5 passes
+     - 31,666
+     - 61.4%
+     - 1,226 hold buffers; 13_clock_balance_on_global_routes
+   * - full top sign-off, build of commit 8ba52d8 (14 cores, 1,335 s)
+     - ``crumhorn_mshr``
+     - sign-off
+     - -116.4
+     -
+     - +0.5 (FF)
+     -
+     - DRC pass, LVS pass
+     - 31,666
+     - 61.4%
+     - SIGNOFF FAIL, 25 checks passed (slack, electrical, stale levels row; ir 'tool:'); runs/signoff/crumhorn_mshr.txt; 13_clock_balance_on_global_routes
+   * - own checks on the top of commit 8ba52d8
+     - both
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan shift 36 chains, macro read, size pass; top_ir.py 0.83% and 1.05%; 13_clock_balance_on_global_routes
+   * - CI on a clean clone, empty HOME (621 s, 9 of 9 steps), commit 8ba52d8
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 13_clock_balance_on_global_routes

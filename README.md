@@ -12,25 +12,25 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top on the build of commit e20f92e with the bench of commit 744bf14 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 5f5cf98 |
-| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top on the build of commit e20f92e with the bench of commit 744bf14 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 5f5cf98 |
-| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist`, full `signoff run` at the top on the build of commit e20f92e with the bench of commit 744bf14 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 5f5cf98 |
-| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top on the build of commit e20f92e with the bench of commit 744bf14 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 5f5cf98 |
-| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top on the build of commit e20f92e with the bench of commit 744bf14 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 5f5cf98 |
+| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
-| Cells, top's own logic | 34,000 | 30,904 after the routed ECO (30,720 before it), build of commit e20f92e | runs/12_routed_eco_and_start_from_ones.rst |
-| Cells, all levels | plan 185,000 | 277,376 (8 partitions of 30,809 routed, top's 30,904 after the routed ECO) | partition at commit 8516659, top build of commit e20f92e; runs/06_partition_routed.rst, runs/12_routed_eco_and_start_from_ones.rst |
+| Cells, top's own logic | 34,000 | 31,666 after the routed ECO (30,323 before it), build of commit 8ba52d8 | full `signoff run` at the top (placed_cells in runs/signoff/crumhorn_mshr.txt's run), runs/13_clock_balance_on_global_routes.rst |
+| Cells, all levels | plan 185,000 | 278,138 (8 partitions of 30,809 routed, top's 31,666 after the routed ECO) | full `signoff run` at each level: partition at commit bbdc900 (runs/signoff/mshr_bank.txt), top build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt); runs/13_clock_balance_on_global_routes.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | routed build signed off at commit 8516659; runs/02_placement.rst, runs/06_partition_routed.rst |
 | Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400) | full `signoff run` on the route of the build of commit 4b79214 (size and goals pass), runs/signoff/crumhorn_mshr_4b79214_route.txt |
-| SLVT share, each level | at most 28% | 11.5% partition routed, 11.6% top after the routed ECO | partition at commit 8516659, top build of commit e20f92e; runs/06_partition_routed.rst, runs/12_routed_eco_and_start_from_ones.rst |
-| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit 744bf14 (layout of commit 8516659), runs/signoff/mshr_bank.txt |
-| Setup and hold in every mode, top, extracted | met | after the routed ECO: -22.5 ps setup at SS (13 endpoints), -1.3 ps hold at FF and -0.6 ps at TT (one scan input); before it -60.5 ps and -13.3 ps | full `signoff run` on the final database of the build of commit e20f92e, runs/signoff/crumhorn_mshr.txt; the route before the ECO, runs/signoff/crumhorn_mshr_4b79214_route.txt |
-| Setup and hold in every mode, flat, extracted | met | build of commit e20f92e after the ECO: setup -17.3 ps at SS (+57.4 ps across a boundary), hold -25.3 ps at SS inside a level, -19.5 ps at FF across a boundary (func, bist), -15.9 ps in shift at FF | `scripts/flat_timing.sh`, runs/flat_timing/, runs/12_routed_eco_and_start_from_ones.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database of the build of commit e20f92e | `make own-check-scan-top`, runs/12_routed_eco_and_start_from_ones.rst |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 11.4% top after the routed ECO (flow reports, fill cells left out) | partition rebuilt at commit bbdc900, top build of commit 8ba52d8; runs/13_clock_balance_on_global_routes.rst |
+| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit bbdc900 on a build from an empty folder (same layout figures as commit 8516659), runs/signoff/mshr_bank.txt |
+| Setup and hold in every mode, top, extracted | met | after the routed ECO: -116.4 ps setup at SS (42 endpoints, L2 request address), hold met in every mode (+0.5 ps at FF) | full `signoff run` on the final database of the build of commit 8ba52d8, runs/signoff/crumhorn_mshr.txt, runs/13_clock_balance_on_global_routes.rst |
+| Setup and hold in every mode, flat, extracted | met | not run on the build of commit 8ba52d8; build of commit e20f92e after the ECO: setup -17.3 ps at SS (+57.4 ps across a boundary), hold -25.3 ps at SS inside a level, -19.5 ps at FF across a boundary (func, bist), -15.9 ps in shift at FF | `scripts/flat_timing.sh`, runs/flat_timing/, runs/12_routed_eco_and_start_from_ones.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database of the build of commit 8ba52d8 | `make own-checks`, runs/13_clock_balance_on_global_routes.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% (VDD) and 0.62% (VSS); top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` on the route of the build of commit 4b79214 before its ECO (the sign-off check reads 4.23% and 5.29% on it, see Use) | partition sign-off at commit 744bf14, runs/signoff/mshr_bank.txt; `make own-check-ir` on that route's sign-off output, runs/12_routed_eco_and_start_from_ones.rst |
-| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top on the build of commit e20f92e (runs/signoff/crumhorn_mshr.txt) and at the partition at commit 744bf14 (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 5f5cf98 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top on the build of commit e20f92e and `bash .ci/run` on a clean clone at commit 5f5cf98; the full partition run at commit 744bf14 at commit 8516659, doc/verification.rst |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% (VDD) and 0.62% (VSS); top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` at 141.0 mW (the sign-off check reads 4.23% and 5.29%, see Use) | partition sign-off at commit bbdc900, runs/signoff/mshr_bank.txt; `make own-checks` on the top of commit 8ba52d8, runs/13_clock_balance_on_global_routes.rst |
+| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt) and at the partition at commit bbdc900 (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top on the build of commit 8ba52d8 and `bash .ci/run` on a clean clone at commit 8ba52d8; the full partition run at commit bbdc900, doc/verification.rst |
 
 Figures from the bench come from `signoff run` at the top. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty, or from `signoff run` where the run says so. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
 
@@ -38,11 +38,11 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 - Top setup, build of commit 8ba52d8 after its routed ECO: -116.4 ps at SS on 42 endpoints, from the L2 read-hold registers, which stand in the west partitions' placement regions, into the L2 request address registers in the east column (1.13 ns of data over about 400 um, 104.5 ps of clock skew against it). Hold passes in every mode and corner on that build (run record 13).
 - Electrical, build of commit 8ba52d8: 14 pins over the 320 ps slew limit at SS (345.5 ps at worst), none at TT or FF; no capacitance pin over.
-- Hold buffers on port nets: 1,160 of the build's 2,748 hold buffers sit on the chains from 515 of the 1,164 die inputs, five or six on each of 136 L2 response ports, since the east column's registers are clocked late at FF against the ports' reference. The specification's budgets intend hold at the ports met by balanced clocks (run record 12).
+- Hold buffers on port nets, build of commit e20f92e: 1,160 of the build's 2,748 hold buffers sit on the chains from 515 of the 1,164 die inputs, five or six on each of 136 L2 response ports, since the east column's registers are clocked late at FF against the ports' reference. The specification's budgets intend hold at the ports met by balanced clocks (run record 12). Not counted on the build of commit 8ba52d8, whose hold stage inserted 449 hold buffers and its routed ECO 1,226 (run record 13).
 - Port budgets in flat timing (func at SS, build of commit e20f92e after its ECO, runs/flat_timing/func.SS.txt): the shared file's broadcast responses use up to 864.2 ps of 600 into bank 1, the request tags of banks 5 and 7 up to 611.6 ps of 540, and the scan inputs of bank 6 661.7 ps of 600. On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
-- Flat hold across a partition boundary at FF after the ECO: -19.5 ps in func and bist, -15.9 ps in shift (-16.6 and -13.6 ps before it, -9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS.
+- Flat hold across a partition boundary at FF after the ECO: -19.5 ps in func and bist, -15.9 ps in shift (-16.6 and -13.6 ps before it, -9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS. Flat timing was not run on the build of commit 8ba52d8.
 - The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d on the route of the build of commit 4b79214, it read 4.23% and 5.29%. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use) and reads 0.83% and 1.05% on that route.
-- Not run on the build of commit e20f92e: `make signoff` from a clean checkout and the hand-off views; the own drop check ran on its route before the ECO, and the scan shift (all 36 chains) and size checks on its final database pass. `signoff run --release` has not been run.
+- Not run on the build of commit 8ba52d8: flat timing, the top's hand-off views and pin order, and `make signoff` as one run (its stages and checks were run as separate make targets and commands from an empty build folder). The partition's hand-off views were built from its signed-off database. `signoff run --release` has not been run.
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
 ## Layout
@@ -63,7 +63,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
-- Test command: `bash .ci/run` (838 s, 9 of 9 steps passing, on a clean clone with an empty HOME at commit 5f5cf98). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks and `signoff run --early` at the partition. Mutants run at the top only, where the draw covers the partition's modules too.
+- Test command: `bash .ci/run` (621 s, 9 of 9 steps passing, on a clean clone with an empty HOME at commit 8ba52d8). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks and `signoff run --early` at the partition. Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says).
 - `make handoff`: for each level from its final database, GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, undriven ports, the final SPEF), the netlist, SPEF and a stand-alone SDC for each mode, under `build/handoff/`; the die's pin order is generated again by `scripts/pin_order.tcl` and compared with `doc/pin_order.csv`. The integration notes are in `doc/integration.rst`.
 - `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl`). It reads the parasitics that the detailed route stage extracted after writing `6_2_route.odb`, repairs slew, capacitance, setup and hold on them, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move, routes them again incrementally and writes `6_2_drt.odb`, from which the final stage fills and extracts (run record 12).
