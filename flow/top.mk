@@ -13,7 +13,8 @@ $(TOP_DIR)/6_1_grt.odb: $(TOP_DIR)/6_cts.odb $(TOP_DIR)/6_1_grt.stamp
 
 # Hold is repaired on the global routes before the detailed route, which starts from that database.
 $(TOP_DIR)/6_1_hold.stamp: FORCE
-	$(call content_stamp,flow/lib/hold.tcl flow/crumhorn_mshr/route.tcl flow/crumhorn_mshr/rebalance.tcl $(call level_files,crumhorn_mshr))
+	$(call content_stamp,flow/lib/hold.tcl flow/crumhorn_mshr/route.tcl flow/crumhorn_mshr/rebalance.tcl \
+		flow/crumhorn_mshr/clock_balance.tcl $(call level_files,crumhorn_mshr))
 
 $(TOP_DIR)/6_1_hold.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_DIR)/6_1_hold.stamp
 	$(call run_openroad,crumhorn_mshr,hold)
@@ -34,14 +35,23 @@ $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_route.stamp
 # The routed ECO (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl) mends the last setup,
 # hold, slew and capacitance misses on the extracted wires of the detailed route: only the cells that the repairs
 # add or change move, only the nets whose pins change are routed again, and its database is the one that the final
-# stage reads. Its detailed route runs on the route's thread count.
-$(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_drt.stamp: FORCE
-	$(call content_stamp,flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr))
+# stage reads. It runs in two rounds, the second on the first one's extracted wires, since the first round's hold
+# buffers move nets that it cannot time again (run record 13). Its detailed route runs on the route's thread count.
+eco_inputs = flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/clock_balance.tcl \
+	flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr)
+$(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_drt.stamp: FORCE
+	$(call content_stamp,$(eco_inputs))
+
+$(TOP_DIR)/6_2_eco1.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_eco1.odb: $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/6_2_eco1.stamp
+	ECO_FROM=6_2_route ECO_TO=6_2_eco1 $(call run_openroad,crumhorn_mshr,routed_eco)
+	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_1.log
 
 $(TOP_DIR)/6_2_drt.odb: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/6_2_drt.stamp
-	$(call run_openroad,crumhorn_mshr,routed_eco)
+$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_2_eco1.odb $(TOP_DIR)/6_2_drt.stamp
+	ECO_FROM=6_2_eco1 ECO_TO=6_2_drt $(call run_openroad,crumhorn_mshr,routed_eco)
+	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_2.log
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_final.stamp
 	$(call run_openroad,crumhorn_mshr,final)

@@ -1,12 +1,15 @@
 # placement regions by data flow
-# Each bank's own registers at the top (its L2 read holder, response valid and reservation grant) stand over its
-# partition's north pins, and each pair of banks' fill stage above them. The arbiter's message input buffers are left to
-# the placer: over their partitions, the round robin's grant went out to every bank's buffer and the chosen message came
-# back across the band in one cycle, and setup on that path read -156.7 ps at the hold stage against -39.2 ps without
-# them (run record 11). The L2 channels' registers stand in the east column beside their pins, and the configuration
-# decoder and BIST controller at the column's north end. Only registers and clock gates keep their names through
-# synthesis, so they make the regions, and the logic between them is placed by its connections. Without regions the
-# placer drew the L2 channels and the bank registers into one block at the centre of the band.
+# Each bank's own registers at the top (its L2 read address and ready, response valid and reservation grant) stand
+# over its partition's north pins, and each pair of banks' fill stage above them. The L2 read-hold flags are the round
+# robin's requests and stay with it in the east column: over their partitions, the path from bank 1's flag through the
+# grant into the L2 request address ran 1.13 ns over about 400 um and missed setup by 116.4 ps at SS (run record 13).
+# The arbiter's message input buffers are left to the placer: over their partitions, the round robin's grant went out
+# to every bank's buffer and the chosen message came back across the band in one cycle, and setup on that path read
+# -156.7 ps at the hold stage against -39.2 ps without them (run record 11). The L2 channels' registers stand in the
+# east column beside their pins, and the configuration decoder and BIST controller at the column's north end. Only
+# registers and clock gates keep their names through synthesis, so they make the regions, and the logic between them
+# is placed by its connections. Without regions the placer drew the L2 channels and the bank registers into one block
+# at the centre of the band.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row [expr {round($row_height * $dbu)}]
@@ -27,7 +30,6 @@ foreach partition $banks {
     set box [$partition getBBox]
     lappend regions bank$bank [list [expr {[$box xMin] - $margin}] $bank_y0 [expr {[$box xMax] + $margin}] $bank_y1] [list \
         "^u_l2_request\\.gen_bank\\\[$bank\\\]\\." \
-        "^u_l2_request\\.read_held\\\[$bank\\\]" \
         "^l2rd_ready\\\[$bank\\\]" \
         "^sh_rsv_grant\\\[$bank\\\]" \
         "^sh_rsp_valid\\\[$bank\\\]" \

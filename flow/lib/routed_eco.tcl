@@ -8,8 +8,13 @@ source [file join [file dirname [info script]] flow.tcl]
 # give it. The parasitics are the ones that the detailed route stage extracted after writing its database: an
 # extraction in this session before the detailed route drops the router's patches, and such a round met 342,839
 # markers at 20% of the first pass and 882,909 at 30%, with and without a whole global route first (run record 12).
+# A round reads the database ECO_FROM with its SPEF and writes ECO_TO with its own. The top runs two: the first
+# round's hold buffers load and move nets whose new wires it cannot time, and after it the build of commit 8ba52d8
+# had 14 pins over the slew limit at SS (run record 13); the second repairs on the first one's extracted wires.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_2_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_2_drt"}]
 read_timing_views {SS FF}
-read_db $build_dir/6_2_route.odb
+read_db $build_dir/$eco_from.odb
 set ::clock_tree_built 1
 read_constraints
 source $setrc_tcl
@@ -29,9 +34,9 @@ proc read_extracted {name} {
 
 # extracted parasitics of the detailed route, each corner annotated from the same SPEF
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/6_2_route.spef
+    read_spef -corner $corner $build_dir/$eco_from.spef
 }
-report_timing_summary 6_2_eco_before
+report_timing_summary ${eco_to}_before
 
 # the layout before the repairs
 set cells {}
@@ -142,7 +147,11 @@ dict for {name inst} $neighbours {
     }
 }
 puts "routed_eco: [llength $changed_cells] cells new or resized, $moved moved, wires of $touched nets removed, and of $cleared nets of [dict size $neighbours] cells beside them"
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_2_eco_congestion.rpt
+set reroute [expr {[llength $changed_cells] + $moved + $touched + $cleared > 0}]
+if {!$reroute} {
+    puts "routed_eco: the repairs changed no cell and no net, so nothing is routed again"
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_to}_congestion.rpt
 
 # The clock tree's non-default rules are off, as in the first detailed route.
 foreach net [$block getNets] {
@@ -154,8 +163,8 @@ foreach net [$block getNets] {
 # A pin without an access point stops the router (DRT-1231). Its net then loses its wires and the route runs again,
 # up to three times; the pin is read from the stage's log, since the error names only its number.
 set log_file $build_dir/logs/routed_eco.log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/6_2_eco_drt.rpt -drc_report_iter_step 1 \
+for {set attempt 1} {$reroute} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/${eco_to}_drt.rpt -drc_report_iter_step 1 \
             -droute_end_iter $route_end_iter -verbose 1} message]} break
     flush stdout
     set pin ""
@@ -182,9 +191,9 @@ for {set attempt 1} {1} {incr attempt} {
 }
 check_placement -verbose
 global_connect
-write_stage 6_2_drt
+write_stage $eco_to
 
 # timing on the new wires, extracted after the database is written
 define_process_corner -ext_model_index 0 X
-read_extracted 6_2_eco
-report_timing_summary 6_2_eco
+read_extracted $eco_to
+report_timing_summary $eco_to
