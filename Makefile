@@ -12,10 +12,13 @@ include flow/handoff.mk
 include model/model.mk
 
 # Every level to GDS, then the sign-off command at each level, partition first, and the project's own checks.
-# The own checks go last, so that make -k still runs them after a sign-off failure.
+# Every step runs whatever the ones before it gave, and make signoff fails if any of them failed: a sign-off
+# failure at the top stopped the recipe before the own checks on the build of commit 0a4222f (run record 14).
 signoff: mshr_bank-gds mshr_bank-views crumhorn_mshr-gds handoff
-	signoff run signoff/mshr_bank.toml -j $(THREADS) --out build/signoff/mshr_bank
-	signoff run signoff/crumhorn_mshr.toml -j $(THREADS) --out build/signoff/crumhorn_mshr
-	scripts/four_state.sh
-	$(MAKE) own-checks
-	scripts/flat_timing.sh build/signoff/crumhorn_mshr build/signoff/mshr_bank build/flat_timing
+	status=0; \
+	signoff run signoff/mshr_bank.toml -j $(THREADS) --out build/signoff/mshr_bank || status=1; \
+	signoff run signoff/crumhorn_mshr.toml -j $(THREADS) --out build/signoff/crumhorn_mshr || status=1; \
+	scripts/four_state.sh || status=1; \
+	$(MAKE) own-checks || status=1; \
+	scripts/flat_timing.sh build/signoff/crumhorn_mshr build/signoff/mshr_bank build/flat_timing || status=1; \
+	exit $$status

@@ -897,3 +897,113 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 13_clock_balance_on_global_routes
+   * - partition from an empty build folder, commit 0a4222f (working folder and clean checkout)
+     - ``mshr_bank``
+     - final
+     - +52.1
+     - 0
+     - +1.5
+     -
+     - clean
+     - 30,809 (149,806 with fill)
+     - 59.2%
+     - 14_east_column_and_routed_eco_rounds
+   * - top, L2 read-hold flags in the east column, commit 0a4222f
+     - ``crumhorn_mshr``
+     - hold stage
+     - +1.3
+     - 0
+     - -11.1
+     -
+     -
+     - 31,313
+     - 61.3%
+     - 14_east_column_and_routed_eco_rounds
+   * - top route, commit 0a4222f, extracted
+     - ``crumhorn_mshr``
+     - detailed route
+     - -112.7
+     - -4,938
+     - -20.2
+     -
+     - clean after 6 passes
+     - 31,313
+     - 61.3%
+     - 14_east_column_and_routed_eco_rounds
+   * - top routed ECO round 1 (one delay buffer on the L2 tap), commit 0a4222f
+     - ``crumhorn_mshr``
+     - routed ECO
+     - -144.6
+     - -4,962
+     - -23.4
+     -
+     - clean after 5 passes
+     - 31,863
+     - 61.4%
+     - 14_east_column_and_routed_eco_rounds
+   * - top routed ECO round 2, final, commit 0a4222f
+     - ``crumhorn_mshr``
+     - final
+     - -42.7
+     - -172
+     - +4.9
+     -
+     - clean after 6 passes
+     - 31,931
+     - 61.4%
+     - 14_east_column_and_routed_eco_rounds
+   * - make signoff, clean checkout of commit 0a4222f: partition sign-off
+     - ``mshr_bank``
+     - final
+     - +52.1
+     -
+     - +2.0 (FF)
+     -
+     - DRC pass, LVS pass
+     - 30,809
+     - 59.2%
+     - SIGNOFF PASS, 29 checks; runs/signoff/mshr_bank.txt; 14_east_column_and_routed_eco_rounds
+   * - make signoff, clean checkout of commit 0a4222f: top sign-off
+     - ``crumhorn_mshr``
+     - final
+     - -42.7
+     -
+     - +4.9 (FF)
+     -
+     - DRC pass, LVS pass
+     - 31,931
+     - 61.4%
+     - SIGNOFF FAIL, 25 checks passed (setup 10 endpoints, slew, clock slew and port skew, record; ir 'tool:'); runs/signoff/crumhorn_mshr.txt; 14_east_column_and_routed_eco_rounds
+   * - own checks, four-state check and flat timing on the clean checkout's build of commit 0a4222f
+     - both
+     - final
+     - -42.7 flat
+     -
+     - -0.2 (FF, across a boundary)
+     -
+     -
+     -
+     -
+     - own checks pass; flat timing: budgets overrun (up to 885.4 ps of 600); runs/flat_timing/; 14_east_column_and_routed_eco_rounds
+   * - hand-off views of both levels, commit 0a4222f
+     - both
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - every view written, pin order equals doc/pin_order.csv; 14_east_column_and_routed_eco_rounds
+   * - top, answer registers in the east column and three ECO rounds, commit d8329f0
+     - ``crumhorn_mshr``
+     - routed ECO round 1
+     - -14.3
+     - -45
+     - +6.3
+     -
+     - clean
+     - 31,393
+     - 61.4%
+     - hold stage -36.6 ps, route -57.8 ps; later rounds not ended; 14_east_column_and_routed_eco_rounds

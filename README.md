@@ -6,43 +6,45 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). Both levels were built again from an empty build folder: the partition repeated its figures and its full `signoff run` ends in SIGNOFF PASS with 29 checks passed (commit bbdc900, runs/signoff/mshr_bank.txt). The top's hold stage now balances its clock taps and the partitions on the global routes (run record 13). Its build of commit 8ba52d8, with the routed ECO, routes clean, and its full `signoff run` (runs/signoff/crumhorn_mshr.txt) ends in SIGNOFF FAIL with 25 checks passed: hold passes in every mode and corner, `levels` passes on the partition, DRC and LVS pass; setup misses by 116.4 ps at SS on 42 endpoints (the L2 read-hold registers in the west partitions' regions into the L2 request address in the east column), 14 pins exceed the slew limit at SS, and the drop check keeps its two 'tool:' rows. Flat timing, the top's hand-off views and `signoff run --release` were not run on that build. Open items are listed below; figures below that name older builds are from those builds.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). `make signoff` ran once from a clean checkout of commit 0a4222f with an empty build folder: both levels from the RTL to GDS, the hand-off views of both levels and the pin order, and `signoff run` at each level (run record 14). The partition's run ends in SIGNOFF PASS with 29 checks passed (runs/signoff/mshr_bank.txt). The top's ends in SIGNOFF FAIL with 25 checks passed (runs/signoff/crumhorn_mshr.txt): hold, DRC, LVS, routing, levels, bench, coverage and mutants pass; setup misses by 42.7 ps at SS on 10 endpoints of the arbiter's message path (the L2 request paths of commit 8ba52d8, -116.4 ps, now pass), 23, 9 and 21 pins exceed the slew limit at SS, TT and FF, the clock pin slew at TT reaches 185.9 ps on one leaf net of the centre tap and one port register lies 80.5 ps from the mean, and the drop check keeps its two 'tool:' rows. The top's failure stopped that recipe before the four-state check, the own checks and flat timing, which then ran as separate commands in the same checkout: the four-state and own checks pass; flat timing misses the partition budgets and, by 0.2 ps, hold across a boundary at FF. A later build of commit d8329f0 (answer registers with the round robin, three ECO rounds) read -14.3 ps after its first ECO round against -144.6 ps; its last rounds and sign-off had not ended when this was written. `signoff run --release` was not run. Open items are listed below; figures that name older builds are from those builds.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
-| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
-| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
-| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
-| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
-| Cells, top's own logic | 34,000 | 31,666 after the routed ECO (30,323 before it), build of commit 8ba52d8 | full `signoff run` at the top (placed_cells in runs/signoff/crumhorn_mshr.txt's run), runs/13_clock_balance_on_global_routes.rst |
-| Cells, all levels | plan 185,000 | 278,138 (8 partitions of 30,809 routed, top's 31,666 after the routed ECO) | full `signoff run` at each level: partition at commit bbdc900 (runs/signoff/mshr_bank.txt), top build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt); runs/13_clock_balance_on_global_routes.rst |
+| Cells, top's own logic | 34,000 | 31,931 after the routed ECO (31,313 before it), build of commit 0a4222f | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) (placed_cells), runs/14_east_column_and_routed_eco_rounds.rst |
+| Cells, all levels | plan 185,000 | 278,403 (8 partitions of 30,809 routed, top's 31,931 after the routed ECO) | full `signoff run` at each level in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/mshr_bank.txt, runs/signoff/crumhorn_mshr.txt); runs/14_east_column_and_routed_eco_rounds.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | routed build signed off at commit 8516659; runs/02_placement.rst, runs/06_partition_routed.rst |
 | Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400) | full `signoff run` on the route of the build of commit 4b79214 (size and goals pass), runs/signoff/crumhorn_mshr_4b79214_route.txt |
-| SLVT share, each level | at most 28% | 11.5% partition routed, 11.4% top after the routed ECO (flow reports, fill cells left out) | partition rebuilt at commit bbdc900, top build of commit 8ba52d8; runs/13_clock_balance_on_global_routes.rst |
-| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` at commit bbdc900 on a build from an empty folder (same layout figures as commit 8516659), runs/signoff/mshr_bank.txt |
-| Setup and hold in every mode, top, extracted | met | after the routed ECO: -116.4 ps setup at SS (42 endpoints, L2 request address), hold met in every mode (+0.5 ps at FF) | full `signoff run` on the final database of the build of commit 8ba52d8, runs/signoff/crumhorn_mshr.txt, runs/13_clock_balance_on_global_routes.rst |
-| Setup and hold in every mode, flat, extracted | met | not run on the build of commit 8ba52d8; build of commit e20f92e after the ECO: setup -17.3 ps at SS (+57.4 ps across a boundary), hold -25.3 ps at SS inside a level, -19.5 ps at FF across a boundary (func, bist), -15.9 ps in shift at FF | `scripts/flat_timing.sh`, runs/flat_timing/, runs/12_routed_eco_and_start_from_ones.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database of the build of commit 8ba52d8 | `make own-checks`, runs/13_clock_balance_on_global_routes.rst |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 11.0% top after the routed ECO (flow reports, fill cells left out) | partition and top of the clean checkout's build of commit 0a4222f; runs/14_east_column_and_routed_eco_rounds.rst |
+| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` in `make signoff` from a clean checkout of commit 0a4222f, runs/signoff/mshr_bank.txt |
+| Setup and hold in every mode, top, extracted | met | after the routed ECO: -42.7 ps setup at SS (10 endpoints, arbiter message path), hold met in every mode (+4.9 ps at FF) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), runs/14_east_column_and_routed_eco_rounds.rst |
+| Setup and hold in every mode, flat, extracted | met | setup -42.7 ps at SS (the top's own path; +52.4 ps across a boundary), hold +15.6 ps at SS and -0.2 ps at FF across a boundary (func) | `scripts/flat_timing.sh` on the clean checkout's build of commit 0a4222f, runs/flat_timing/, runs/14_east_column_and_routed_eco_rounds.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` on the clean checkout's build of commit 0a4222f, runs/14_east_column_and_routed_eco_rounds.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% (VDD) and 0.62% (VSS); top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` at 141.0 mW (the sign-off check reads 4.23% and 5.29%, see Use) | partition sign-off at commit bbdc900, runs/signoff/mshr_bank.txt; `make own-checks` on the top of commit 8ba52d8, runs/13_clock_balance_on_global_routes.rst |
-| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top on the build of commit 8ba52d8 (runs/signoff/crumhorn_mshr.txt) and at the partition at commit bbdc900 (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top on the build of commit 8ba52d8 and `bash .ci/run` on a clean clone at commit 8ba52d8; the full partition run at commit bbdc900, doc/verification.rst |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% (VDD) and 0.62% (VSS); top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` at 141.0 mW (the sign-off check reads 4.23% and 5.29%, see Use) | partition sign-off and `make own-checks` on the clean checkout's build of commit 0a4222f, runs/signoff/mshr_bank.txt, runs/14_east_column_and_routed_eco_rounds.rst |
+| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) and at the partition in the same run (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 8ba52d8 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f and `bash .ci/run` on a clean clone at commit 8ba52d8; the full partition run at commit bbdc900, doc/verification.rst |
 
 Figures from the bench come from `signoff run` at the top. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty, or from `signoff run` where the run says so. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
 
 ## Open
 
-- Top setup, build of commit 8ba52d8 after its routed ECO: -116.4 ps at SS on 42 endpoints, from the L2 read-hold registers, which stand in the west partitions' placement regions, into the L2 request address registers in the east column (1.13 ns of data over about 400 um, 104.5 ps of clock skew against it). Hold passes in every mode and corner on that build (run record 13).
-- Electrical, build of commit 8ba52d8: 14 pins over the 320 ps slew limit at SS (345.5 ps at worst), none at TT or FF; no capacitance pin over.
+- Top setup, `make signoff` from a clean checkout of commit 0a4222f: -42.7 ps at SS on 10 endpoints, from the bank 5 input buffer's slot select register in the arbiter, clocked at 699.1 ps at SS on the centre tap's register tree, into the arbiter's message registers behind their clock gate at 543 ps. The first routed ECO round's slew repair lengthened the path (-144.6 ps after it); the second round took it to -42.7 ps (run record 14).
+- Clock slew at TT, same run: 185.9 ps against 60 at that register's clock pin, 28 pins over, on one leaf net of the centre tap's register tree whose 25 registers spread over 85 um. Port skew: the register of `rst_n` lies 80.5 ps before the mean at SS (limit 62.5 ps).
+- Electrical, same run: 23, 9 and 21 pins over the 320 ps slew limit at SS, TT and FF (349.9 ps at worst); no capacitance pin over. Not traced further.
+- Next build, commit d8329f0: the configuration decoder's answer registers stand with the L2 request round robin (the route of commit 0a4222f read -112.7 ps on that path before its ECO) and the routed ECO runs three rounds. Its route read -57.8 ps and its first ECO round -14.3 ps with hold +6.3 ps; its later rounds, final stage and sign-off had not ended (run record 14).
 - Hold buffers on port nets, build of commit e20f92e: 1,160 of the build's 2,748 hold buffers sit on the chains from 515 of the 1,164 die inputs, five or six on each of 136 L2 response ports, since the east column's registers are clocked late at FF against the ports' reference. The specification's budgets intend hold at the ports met by balanced clocks (run record 12). Not counted on the build of commit 8ba52d8, whose hold stage inserted 449 hold buffers and its routed ECO 1,226 (run record 13).
-- Port budgets in flat timing (func at SS, build of commit e20f92e after its ECO, runs/flat_timing/func.SS.txt): the shared file's broadcast responses use up to 864.2 ps of 600 into bank 1, the request tags of banks 5 and 7 up to 611.6 ps of 540, and the scan inputs of bank 6 661.7 ps of 600. On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
-- Flat hold across a partition boundary at FF after the ECO: -19.5 ps in func and bist, -15.9 ps in shift (-16.6 and -13.6 ps before it, -9.4 and -3.5 ps on the build of commit 024ba47). The partitions sit after the top's registers at FF, since the balance is made at SS. Flat timing was not run on the build of commit 8ba52d8.
-- The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d on the route of the build of commit 4b79214, it read 4.23% and 5.29%. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use) and reads 0.83% and 1.05% on that route.
-- Not run on the build of commit 8ba52d8: flat timing, the top's hand-off views and pin order, and `make signoff` as one run (its stages and checks were run as separate make targets and commands from an empty build folder). The partition's hand-off views were built from its signed-off database. `signoff run --release` has not been run.
+- Port budgets in flat timing (clean checkout's build of commit 0a4222f, runs/flat_timing/func.SS.txt): the shared file's broadcast responses use up to 786.6 ps of 600 (bank 0), `l2rd_valid` 885.4 ps of 600 (bank 1) and the request address inputs up to 665.0 ps of 540 (bank 3). On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
+- Flat hold across a partition boundary at FF: -0.2 ps in func on the clean checkout's build of commit 0a4222f (+31.2 ps at SS); -19.5 ps on the build of commit e20f92e.
+- The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d in `make signoff` from a clean checkout of commit 0a4222f, it read 4.23% and 5.29%. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use) and reads 0.83% and 1.05% there.
+- `make signoff` stopped at the top's sign-off failure, before the four-state check, the own checks and flat timing, which ran as separate commands after it; the recipe now runs every step and fails if any failed. The hand-off views were built from databases that are not signed off. `signoff run --release` has not been run.
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
 ## Layout
