@@ -3,13 +3,16 @@
 # over its partition's north pins, and each pair of banks' fill stage above them. The L2 read-hold flags are the round
 # robin's requests and stay with it in the east column: over their partitions, the path from bank 1's flag through the
 # grant into the L2 request address ran 1.13 ns over about 400 um and missed setup by 116.4 ps at SS (run record 13).
-# The arbiter's message input buffers are left to the placer: over their partitions, the round robin's grant went out
-# to every bank's buffer and the chosen message came back across the band in one cycle, and setup on that path read
-# -156.7 ps at the hold stage against -39.2 ps without them (run record 11). The L2 channels' registers stand in the
-# east column beside their pins, and the configuration decoder and BIST controller at the column's north end. Only
-# registers and clock gates keep their names through synthesis, so they make the regions, and the logic between them
-# is placed by its connections. Without regions the placer drew the L2 channels and the bank registers into one block
-# at the centre of the band.
+# The configuration decoder's read answer registers feed the same round robin and stand with it too: in the
+# configuration decoder's region at the column's north end, the path from the answer's valid flag through the grant
+# into the request address ran 1.24 ns over about 145 um and missed setup by 112.7 ps at SS on the extracted wires of
+# the build of commit 0a4222f (run record 14). The arbiter's message input buffers are left to the placer: over their
+# partitions, the round robin's grant went out to every bank's buffer and the chosen message came back across the band
+# in one cycle, and setup on that path read -156.7 ps at the hold stage against -39.2 ps without them (run record 11).
+# The L2 channels' registers stand in the east column beside their pins, and the configuration decoder and BIST
+# controller at the column's north end. Only registers and clock gates keep their names through synthesis, so they
+# make the regions, and the logic between them is placed by its connections. Without regions the placer drew the L2
+# channels and the bank registers into one block at the centre of the band.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row [expr {round($row_height * $dbu)}]
@@ -47,9 +50,9 @@ set column_x [expr {[[[lindex $banks end] getBBox] xMax] + round($channel_width 
 set column_x [expr {$column_x - $column_x % 54}]
 set strip_top [lindex [[lindex $banks 0] getLocation] 1]
 lappend regions l2 [list $column_x [$core yMin] [$core xMax] [expr {$strip_top + 120 * $row}]] [list \
-    "^u_l2_request\\." "^u_l2_response\\." "^east_fill_" "^l2_req_" "^issue_" "^dropped_beats"]
+    "^u_l2_request\\." "^u_l2_response\\." "^east_fill_" "^l2_req_" "^issue_" "^dropped_beats" "^answer_"]
 lappend regions control [list $column_x [expr {$partition_top - 120 * $row}] [$core xMax] $partition_top] [list \
-    "^u_config\\." "^answer_" "^packet_" "^u_bist_controller\\." "^bist_"]
+    "^u_config\\." "^packet_" "^u_bist_controller\\." "^bist_"]
 
 # members
 set members {}
