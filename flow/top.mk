@@ -35,12 +35,14 @@ $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_route.stamp
 # The routed ECO (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl) mends the last setup,
 # hold, slew and capacitance misses on the extracted wires of the detailed route: only the cells that the repairs
 # add or change move, only the nets whose pins change are routed again, and its database is the one that the final
-# stage reads. It runs in two rounds, the second on the first one's extracted wires, since the first round's hold
-# buffers move nets that it cannot time again (run record 13). Its detailed route runs on the route's thread count.
+# stage reads. It runs in three rounds, each on the extracted wires of the one before, since a round's new and
+# changed nets are timed without their wires until they are routed and extracted: on the build of commit 0a4222f the
+# first round ended at -144.6 ps at SS where its repairs had read +5.0 ps, and the second took that to -42.7 ps
+# (run record 14). Its detailed route runs on the route's thread count.
 eco_inputs = flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/clock_balance.tcl \
 	flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr)
-$(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_drt.stamp: FORCE
+$(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_eco2.stamp $(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_eco2.stamp $(TOP_DIR)/6_2_drt.stamp: FORCE
 	$(call content_stamp,$(eco_inputs))
 
 $(TOP_DIR)/6_2_eco1.odb: private override THREADS = $(TOP_ROUTE_THREADS)
@@ -48,10 +50,15 @@ $(TOP_DIR)/6_2_eco1.odb: $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/6_2_eco1.stamp
 	ECO_FROM=6_2_route ECO_TO=6_2_eco1 $(call run_openroad,crumhorn_mshr,routed_eco)
 	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_1.log
 
-$(TOP_DIR)/6_2_drt.odb: private override THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_2_eco1.odb $(TOP_DIR)/6_2_drt.stamp
-	ECO_FROM=6_2_eco1 ECO_TO=6_2_drt $(call run_openroad,crumhorn_mshr,routed_eco)
+$(TOP_DIR)/6_2_eco2.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_eco2.odb: $(TOP_DIR)/6_2_eco1.odb $(TOP_DIR)/6_2_eco2.stamp
+	ECO_FROM=6_2_eco1 ECO_TO=6_2_eco2 $(call run_openroad,crumhorn_mshr,routed_eco)
 	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_2.log
+
+$(TOP_DIR)/6_2_drt.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_2_eco2.odb $(TOP_DIR)/6_2_drt.stamp
+	ECO_FROM=6_2_eco2 ECO_TO=6_2_drt $(call run_openroad,crumhorn_mshr,routed_eco)
+	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_3.log
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_final.stamp
 	$(call run_openroad,crumhorn_mshr,final)

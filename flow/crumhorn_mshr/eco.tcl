@@ -5,7 +5,7 @@
 # clocked about 80 ps before the top's mean, against which the port delays count, and the path from l2_req_ready
 # missed setup by 22.5 ps (run record 13). A tap whose registers' mean arrival at SS lies more than 30 ps before the
 # top registers' mean gets delay buffers in front of it up to that mean; the partitions keep their offsets, which
-# flat timing judges. The second round finds nothing left to do unless the first one's new wires moved a tap again.
+# flat timing judges. Later rounds find nothing left to do unless the round before moved a tap again.
 source $flow_dir/$design/clock_balance.tcl
 set rebalance_added 0
 lassign [rebalance_means extracted] means register_mean

@@ -8,9 +8,9 @@ source [file join [file dirname [info script]] flow.tcl]
 # give it. The parasitics are the ones that the detailed route stage extracted after writing its database: an
 # extraction in this session before the detailed route drops the router's patches, and such a round met 342,839
 # markers at 20% of the first pass and 882,909 at 30%, with and without a whole global route first (run record 12).
-# A round reads the database ECO_FROM with its SPEF and writes ECO_TO with its own. The top runs two: the first
-# round's hold buffers load and move nets whose new wires it cannot time, and after it the build of commit 8ba52d8
-# had 14 pins over the slew limit at SS (run record 13); the second repairs on the first one's extracted wires.
+# A round reads the database ECO_FROM with its SPEF and writes ECO_TO with its own. The top runs three, each on the
+# extracted wires of the one before: a round's new and changed nets have no extracted wires until it has routed
+# them, so its repairs read them too well (run records 13 and 14).
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_2_drt"}]
 read_timing_views {SS FF}
