@@ -68,7 +68,7 @@ Required tools: the `signoff` command (the project's sign-off), OpenROAD and its
 - Test command: `bash .ci/run` (621 s, 9 of 9 steps passing, on a clean clone with an empty HOME at commit 8ba52d8). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks and `signoff run --early` at the partition. Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says).
 - `make handoff`: for each level from its final database, GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, undriven ports, the final SPEF), the netlist, SPEF and a stand-alone SDC for each mode, under `build/handoff/`; the die's pin order is generated again by `scripts/pin_order.tcl` and compared with `doc/pin_order.csv`. The integration notes are in `doc/integration.rst`.
-- `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl`). It reads the parasitics that the detailed route stage extracted after writing `6_2_route.odb`, repairs slew, capacitance, setup and hold on them, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move, routes them again incrementally and writes `6_2_drt.odb`, from which the final stage fills and extracts (run record 12).
+- `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, then repairs slew, capacitance, setup and hold, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally; the final stage fills and extracts `6_2_drt.odb` (run records 12 and 14). The build of commit 0a4222f ran two rounds.
 - `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, the top's drop check on the top's sign-off output, and their bad cases.
 - The top's static drop is judged by `scripts/top_ir.py` (`make own-check-ir`) in place of the sign-off command's drop check, whose two items stay open as 'tool:' rows in `signoff/pending`: the command's solver takes each partition's current in at the middle of its full-height supply pins, and so reads 4.24% and 5.31% where the same layout, powers and bumps with the pins cut into 5.4 um pieces read 1.01% and 1.21% on the first-pass layout (1.01% and 1.22% on the whole route); with the pins left whole, the own check reads the command's figures to the digit (runs/09_top_signoff_and_sparser_band.rst, runs/10_top_full_route_and_routed_round.rst).
 - `make model`: the protocol model checks, outside CI.
