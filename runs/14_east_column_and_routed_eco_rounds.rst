@@ -85,7 +85,7 @@ make signoff from a clean checkout
   - ``record`` failed on the setup figure, recorded as -116.4 ps from the build of commit 8ba52d8. ``signoff run signoff/crumhorn_mshr.toml --only slack --record`` on the same build then wrote -42.7 ps and +4.9 ps to ``runs/signoff.csv``.
 
 - Own checks (``make own-checks`` in that checkout): scan shift of all 36 chains at both levels, macro read, size, and ``scripts/top_ir.py`` pass. The four-state check passes.
-- Flat timing (``scripts/flat_timing.sh``, runs/flat_timing/): setup -42.7 ps at SS in func and bist, the top's own path above; across a partition boundary setup +52.4 ps at SS and hold +31.2 ps at SS, -0.2 ps at FF in func. The partition budgets are still overrun at SS: the shared file's responses up to 786.6 ps of 600 (bank 0), ``l2rd_valid`` 885.4 ps of 600 (bank 1), the request address inputs up to 665.0 ps of 540 (bank 3).
+- Flat timing (``scripts/flat_timing.sh``, runs/flat_timing/): setup -42.7 ps at SS in func and bist, the top's own path above; across a partition boundary setup +52.4 ps at SS and hold +31.2 ps at SS, -0.2 ps at FF in func and bist and +17.9 ps in shift. The partition budgets are still overrun at SS: the shared file's responses up to 786.6 ps of 600 (bank 0), ``l2rd_valid`` 885.4 ps of 600 (bank 1), the request address inputs up to 665.0 ps of 540 (bank 3).
 
 Hand-off views
 --------------
