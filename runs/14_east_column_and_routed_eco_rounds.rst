@@ -101,3 +101,8 @@ Two changes followed from this build, each at its cause, and were built in a sep
 - The routed ECO runs three rounds instead of two (commit d8329f0), since a round's changed nets are timed without their wires.
 
 Its hold stage read -36.6 ps on one endpoint (``u_bank1/l2rd_valid`` through the read-hold logic in the east column back into ``l2rd_ready[1]`` over bank 1) and +9.6 ps hold; its route read -57.8 ps and hold -3.9 ps on the extracted wires (-112.7 and -20.2 ps on commit 0a4222f), and its first ECO round -14.3 ps and +6.3 ps (-144.6 and -23.4 ps). Its second round was stopped 2 h 5 min into the build, in the detailed route's fifth stubborn-tiles pass with one marker left, by the kernel's out-of-memory killer (19.6 GB resident): the clean checkout's flat timing and a second sign-off run on the working build folder ran beside it. That sign-off run was started by ``make -n signoff``, since make runs a recipe line that holds ``$(MAKE)`` even with -n, and the recipe then was one shell line; each step of the recipe is now a line of its own. The second round was started again; its result, the third round, the final stage and the sign-off of this build are the next runs to read.
+
+Pictures
+--------
+
+``runs/crumhorn_mshr_route.png`` is the route picture and ``runs/clock/route_clock.png`` the top's clock nets (``flow/lib/clock_image.tcl``: 1,470 clock nets, 1,279 clock buffers, 190 clock gates), both from the final database of commit 0a4222f in the working build folder. The clock picture shows the centre tap's tree over the shared file and, west of it, the register leaves of the arbiter's input buffers strung along the band over banks 2 to 5, where the leaf of 85 um lies.
