@@ -100,7 +100,7 @@ Two changes followed from this build, each at its cause, and were built in a sep
 - The configuration decoder's read answer registers (``answer_*``) now stand in the L2 region with the round robin that they feed (commit 483ba1d).
 - The routed ECO runs three rounds instead of two (commit d8329f0), since a round's changed nets are timed without their wires.
 
-Its hold stage read -36.6 ps on one endpoint (``u_bank1/l2rd_valid`` through the read-hold logic in the east column back into ``l2rd_ready[1]`` over bank 1) and +9.6 ps hold; its route read -57.8 ps and hold -3.9 ps on the extracted wires (-112.7 and -20.2 ps on commit 0a4222f), and its first ECO round -14.3 ps and +6.3 ps (-144.6 and -23.4 ps). Its second round was stopped 2 h 5 min into the build, in the detailed route's fifth stubborn-tiles pass with one marker left, by the kernel's out-of-memory killer (19.6 GB resident): the clean checkout's flat timing and a second sign-off run on the working build folder ran beside it. That sign-off run was started by ``make -n signoff``, since make runs a recipe line that holds ``$(MAKE)`` even with -n, and the recipe then was one shell line; each step of the recipe is now a line of its own. The second round was started again; its result, the third round, the final stage and the sign-off of this build are the next runs to read.
+Its hold stage read -36.6 ps on one endpoint (``u_bank1/l2rd_valid`` through the read-hold logic in the east column back into ``l2rd_ready[1]`` over bank 1) and +9.6 ps hold; its route read -57.8 ps and hold -3.9 ps on the extracted wires (-112.7 and -20.2 ps on commit 0a4222f), and its first ECO round -14.3 ps and +6.3 ps (-144.6 and -23.4 ps). Its second round was stopped 2 h 5 min into the build, in the detailed route's fifth stubborn-tiles pass with one marker left, by the kernel's out-of-memory killer (19.6 GB resident): the clean checkout's flat timing and a second sign-off run on the working build folder ran beside it. That sign-off run was started by ``make -n signoff``, since make runs a recipe line that holds ``$(MAKE)`` even with -n, and the recipe then was one shell line; each step of the recipe is now a line of its own. Started again, the second round (299 cells new or resized) ended at -27.4 ps with hold +6.3 ps: worse than the first round's -14.3 ps, since its repairs again read the changed nets without their wires. Its worst path is the one from ``message_bank[2]`` into the shared file's sub-entry clock gate enables, which the first round had left above -14.3 ps; the first round's worst, from bank 7's input buffer slot select into ``message_addr[12]``, and the ``l2_req_ready`` input (-10.6 ps) no longer lead. The third round was stopped after it started, so that the records could land; the rounds do not converge on their own, and the next step is to time each round's repairs on the wires they will get (global-route parasitics for the changed nets), or to fix the message path at its cause in the clock tree.
 
 Pictures
 --------

@@ -1006,4 +1006,4 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - clean
      - 31,393
      - 61.4%
-     - hold stage -36.6 ps, route -57.8 ps; round 2 stopped by the out-of-memory killer and started again; 14_east_column_and_routed_eco_rounds
+     - hold stage -36.6 ps, route -57.8 ps; round 2 (started again after the out-of-memory killer stopped it) -27.4 ps, hold +6.3 ps; round 3 stopped; 14_east_column_and_routed_eco_rounds

@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). `make signoff` ran once from a clean checkout of commit 0a4222f with an empty build folder: both levels from the RTL to GDS, the hand-off views of both levels and the pin order, and `signoff run` at each level (run record 14). The partition's run ends in SIGNOFF PASS with 29 checks passed (runs/signoff/mshr_bank.txt). The top's ends in SIGNOFF FAIL with 25 checks passed (runs/signoff/crumhorn_mshr.txt): hold, DRC, LVS, routing, levels, bench, coverage and mutants pass; setup misses by 42.7 ps at SS on 10 endpoints of the arbiter's message path (the L2 request paths of commit 8ba52d8, -116.4 ps, now pass), 23, 9 and 21 pins exceed the slew limit at SS, TT and FF, the clock pin slew at TT reaches 185.9 ps on one leaf net of the centre tap and one port register lies 80.5 ps from the mean, and the drop check keeps its two 'tool:' rows. The top's failure stopped that recipe before the four-state check, the own checks and flat timing, which then ran as separate commands in the same checkout: the four-state and own checks pass; flat timing misses the partition budgets and, by 0.2 ps, hold across a boundary at FF. A later build of commit d8329f0 (answer registers with the round robin, three ECO rounds) read -14.3 ps after its first ECO round against -144.6 ps; its second round was stopped by the out-of-memory killer, and its last rounds and sign-off had not ended when this was written. `signoff run --release` was not run. Open items are listed below; figures that name older builds are from those builds.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). `make signoff` ran once from a clean checkout of commit 0a4222f with an empty build folder: both levels from the RTL to GDS, the hand-off views of both levels and the pin order, and `signoff run` at each level (run record 14). The partition's run ends in SIGNOFF PASS with 29 checks passed (runs/signoff/mshr_bank.txt). The top's ends in SIGNOFF FAIL with 25 checks passed (runs/signoff/crumhorn_mshr.txt): hold, DRC, LVS, routing, levels, bench, coverage and mutants pass; setup misses by 42.7 ps at SS on 10 endpoints of the arbiter's message path (the L2 request paths of commit 8ba52d8, -116.4 ps, now pass), 23, 9 and 21 pins exceed the slew limit at SS, TT and FF, the clock pin slew at TT reaches 185.9 ps on one leaf net of the centre tap and one port register lies 80.5 ps from the mean, and the drop check keeps its two 'tool:' rows. The top's failure stopped that recipe before the four-state check, the own checks and flat timing, which then ran as separate commands in the same checkout: the four-state and own checks pass; flat timing misses the partition budgets and, by 0.2 ps, hold across a boundary at FF. A later build of commit d8329f0 (answer registers with the round robin, three ECO rounds) read -14.3 ps after its first ECO round against -144.6 ps; its second round read -27.4 ps, and the third was stopped so that this could land. `signoff run --release` was not run. Open items are listed below; figures that name older builds are from those builds.
 
 ## Targets
 
@@ -39,7 +39,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 - Top setup, `make signoff` from a clean checkout of commit 0a4222f: -42.7 ps at SS on 10 endpoints, from the bank 5 input buffer's slot select register in the arbiter, clocked at 699.1 ps at SS on the centre tap's register tree, into the arbiter's message registers behind their clock gate at 543 ps. The first routed ECO round's slew repair lengthened the path (-144.6 ps after it); the second round took it to -42.7 ps (run record 14).
 - Clock slew at TT, same run: 185.9 ps against 60 at that register's clock pin, 28 pins over, on one leaf net of the centre tap's register tree whose 25 registers spread over 85 um. Port skew: the register of `rst_n` lies 80.5 ps before the mean at SS (limit 62.5 ps).
 - Electrical, same run: 23, 9 and 21 pins over the 320 ps slew limit at SS, TT and FF (349.9 ps at worst); no capacitance pin over. Not traced further.
-- Next build, commit d8329f0: the configuration decoder's answer registers stand with the L2 request round robin (the route of commit 0a4222f read -112.7 ps on that path before its ECO) and the routed ECO runs three rounds. Its route read -57.8 ps and its first ECO round -14.3 ps with hold +6.3 ps; its second round was stopped by the out-of-memory killer and started again; its later rounds, final stage and sign-off had not ended (run record 14).
+- Next build, commit d8329f0: the configuration decoder's answer registers stand with the L2 request round robin (the route of commit 0a4222f read -112.7 ps on that path before its ECO) and the routed ECO runs three rounds. Its route read -57.8 ps and its first ECO round -14.3 ps with hold +6.3 ps; its second round, stopped once by the out-of-memory killer and started again, read -27.4 ps, worse than the first, on the shared file's sub-entry gate enables from `message_bank[2]`; the third round was stopped so that this could land, and the build has no final database (run record 14).
 - Hold buffers on port nets, build of commit e20f92e: 1,160 of the build's 2,748 hold buffers sit on the chains from 515 of the 1,164 die inputs, five or six on each of 136 L2 response ports, since the east column's registers are clocked late at FF against the ports' reference. The specification's budgets intend hold at the ports met by balanced clocks (run record 12). Not counted on the build of commit 8ba52d8, whose hold stage inserted 449 hold buffers and its routed ECO 1,226 (run record 13).
 - Port budgets in flat timing (clean checkout's build of commit 0a4222f, runs/flat_timing/func.SS.txt): the shared file's broadcast responses use up to 786.6 ps of 600 (bank 0), `l2rd_valid` 885.4 ps of 600 (bank 1) and the request address inputs up to 665.0 ps of 540 (bank 3). On the build of commit 024ba47 the worst broadcast response path was a BUFx4 driving 98 fF over about 250 um (628 ps of wire), behind a register clocked 693 ps at SS three levels below the shared file's answer gate (run record 12).
 - Flat hold across a partition boundary at FF: -0.2 ps in func on the clean checkout's build of commit 0a4222f (+31.2 ps at SS); -19.5 ps on the build of commit e20f92e.
