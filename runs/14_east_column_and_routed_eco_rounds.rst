@@ -73,7 +73,7 @@ After the ECO the answer path was not among the ten worst paths of the final rep
 make signoff from a clean checkout
 ----------------------------------
 
-``make THREADS=6 signoff`` in a clean checkout of commit 0a4222f (an empty build folder, started 18:10, its last sign-off at 22:06) built both levels from the RTL to GDS, the partition's views, the hand-off views of both levels with the pin order, and ran the sign-off command at each level. Its stage figures equal those of the working build above at every stage compared (hold stage, route and both ECO rounds). The top's sign-off failure ended the recipe there, so the four-state check, the own checks and the flat timing did not run in it; they were run after it as separate commands in the same checkout, and ``make signoff`` now runs every step whatever the steps before it gave and fails if any failed (``Makefile``).
+``make THREADS=6 signoff`` in a clean checkout of commit 0a4222f (an empty build folder, started 18:10, its last sign-off at 22:06) built both levels from the RTL to GDS, the partition's views, the hand-off views of both levels with the pin order, and ran the sign-off command at each level. Its stage figures equal those of the working build above at every stage compared (hold stage, route and both ECO rounds). The top's sign-off failure ended the recipe there, so the four-state check, the own checks and the flat timing did not run in it; they were run after it as separate commands in the same checkout, and ``make signoff`` now runs every step whatever the steps before it gave and fails if any failed (``Makefile``); that recipe was read through ``make -n signoff`` only and has not yet run as a whole.
 
 - Partition: SIGNOFF PASS, 29 checks (runs/signoff/mshr_bank.txt): setup +52.1 ps at SS, hold +2.0 ps at FF.
 - Top: SIGNOFF FAIL, 25 checks passed (runs/signoff/crumhorn_mshr.txt). DRC, LVS, routing, levels, gatesim, bench, coverage and mutants pass. Hold passes in every mode and corner (+4.9 ps at FF).
