@@ -106,3 +106,5 @@ Pictures
 --------
 
 ``runs/crumhorn_mshr_route.png`` is the route picture and ``runs/clock/route_clock.png`` the top's clock nets (``flow/lib/clock_image.tcl``: 1,470 clock nets, 1,279 clock buffers, 190 clock gates), both from the final database of commit 0a4222f in the working build folder. The clock picture shows the centre tap's tree over the shared file and, west of it, the register leaves of the arbiter's input buffers strung along the band over banks 2 to 5, where the leaf of 85 um lies.
+
+CI on a clean clone of commit 21b4ba1 with an empty HOME (``bash .ci/run``): 9 of 9 steps passed in 617 s.

@@ -1007,3 +1007,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 31,393
      - 61.4%
      - hold stage -36.6 ps, route -57.8 ps; round 2 (started again after the out-of-memory killer stopped it) -27.4 ps, hold +6.3 ps; round 3 stopped; 14_east_column_and_routed_eco_rounds
+   * - CI on a clean clone, empty HOME (617 s, 9 of 9 steps), commit 21b4ba1
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 14_east_column_and_routed_eco_rounds
