@@ -40,6 +40,7 @@ $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_route.stamp
 # first round ended at -144.6 ps at SS where its repairs had read +5.0 ps, and the second took that to -42.7 ps
 # (run record 14). Its detailed route runs on the route's thread count.
 eco_inputs = flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/clock_balance.tcl \
+	flow/crumhorn_mshr/clock_repair.tcl \
 	flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr)
 $(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_eco2.stamp $(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_eco2.stamp $(TOP_DIR)/6_2_drt.stamp: FORCE

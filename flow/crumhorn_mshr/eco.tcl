@@ -22,7 +22,22 @@ if {[llength $early_taps]} {
     puts "eco: [rebalance_insert $means $early_taps $register_mean 30e-12 eco] delay buffers in front of $early_taps"
 }
 
+# Clock leaves and port registers on the extracted wires: a long register leaf gets copies of its driver, and a
+# port register clocked early gets delay buffers (clock_repair.tcl). Later rounds find nothing left to do. The
+# copies and buffers are legalized with the repairs' cells after this script.
+source $flow_dir/$design/clock_repair.tcl
+if {![llength $early_taps]} {
+    detailed_placement
+}
+set leaf_copies [split_long_leaves 60 30 12]
+set port_delays [delay_early_port_registers 30e-12]
+puts "eco: $leaf_copies leaf driver copies, $port_delays delay buffers in front of port registers"
+
 # Slew and capacitance keep a 10% margin, since a repaired net routes again on its own and can come out longer.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Hold buffers keep 20 ps of setup slack where they go: in the second round on the build of commit d8329f0 the setup
+# repair sped up the arbiter's message bank register's fanout, the hold repair then put two buffers behind that
+# register, where it also feeds the shared file's sub-entry gate enables, and after the route that path missed setup
+# by 27.4 ps at SS (run record 14).
+repair_timing -hold -hold_margin 5 -setup_margin 20

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] flow.tcl]
 # markers at 20% of the first pass and 882,909 at 30%, with and without a whole global route first (run record 12).
 # A round reads the database ECO_FROM with its SPEF and writes ECO_TO with its own. The top runs three, each on the
 # extracted wires of the one before: a round's new and changed nets have no extracted wires until it has routed
-# them, so its repairs read them too well (run records 13 and 14).
+# them, so its repairs read them on estimates (run records 13 to 15).
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_2_drt"}]
 read_timing_views {SS FF}
@@ -38,6 +38,14 @@ foreach corner {SS FF} {
 }
 report_timing_summary ${eco_to}_before
 
+# During the repairs, a net that they change or add is timed on a placement estimate of its wires (the level's
+# wire RC), while the others keep their extracted wires. Without a parasitics source the changed and new nets had
+# no wires at all, and the repairs read them too well: on the build of commit d8329f0 the second round's repairs
+# read +5.1 ps at SS and its route ended at -27.4 ps, worse than the -14.3 ps it started from; with the estimate
+# the same round ended at -13.6 ps (run records 14 and 15). Global-route estimates for the changed nets stopped the
+# slew repair at once (RSZ-0074: the global route of a routed net reached 1 of its 20 pins).
+est::set_parasitics_src placement
+
 # the layout before the repairs
 set cells {}
 foreach inst [$block getInsts] {
@@ -53,6 +61,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 source $flow_dir/$design/eco.tcl
+report_timing_summary ${eco_to}_repaired
 
 # New and resized cells are legalized around the rest, which is locked meanwhile.
 set changed_cells {}

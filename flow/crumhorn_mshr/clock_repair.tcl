@@ -1,0 +1,168 @@
+# Clock repairs of the routed ECO on the extracted wires (flow/crumhorn_mshr/eco.tcl), after the tap balance of
+# clock_balance.tcl, whose procedures they use.
+
+# Long register leaves split by place. A leaf net of the tree that drives only register clock pins, at least
+# min_sinks of them, over a span (width plus height of the pins' box) of more than max_span, has its pins cut into
+# groups along its longer side, at most group_span each; the group nearest the leaf's driver stays on it, and each
+# other group gets a copy of the driver, at the group's centre, fed from the driver's own input. No level is added,
+# so the registers keep their place in the tree. On the build of commit 0a4222f a leaf of the centre tap drove 25
+# of the arbiter input buffers' registers over 85 um on the signal layers, 185.9 ps of clock slew at TT against
+# 60 (run record 14). Returns the number of copies.
+proc split_long_leaves {max_span group_span min_sinks} {
+    global rebalance_block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set copies 0
+    foreach net [$rebalance_block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [rebalance_leaf_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set sinks {}
+        set registers_only 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![string match SDFH* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+                set registers_only 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
+        }
+        if {!$registers_only || [llength $sinks] < $min_sinks || [llength [$net getBTerms]]} continue
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$width + $height <= $max_span} continue
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set groups [expr {int(ceil(max($width, $height) / $group_span))}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set count [llength $sorted]
+        set chunks {}
+        for {set i 0} {$i < $groups} {incr i} {
+            lappend chunks [lrange $sorted [expr {$i * $count / $groups}] [expr {($i + 1) * $count / $groups - 1}]]
+        }
+        # the group nearest the driver keeps it
+        lassign [$driver getLocation] driver_x driver_y
+        set nearest 0
+        set best ""
+        for {set i 0} {$i < $groups} {incr i} {
+            set chunk [lindex $chunks $i]
+            set cx [expr {[tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]] / double([llength $chunk])}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]] / double([llength $chunk])}]
+            set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+        set input_net [[$driver findITerm A] getNet]
+        for {set i 0} {$i < $groups} {incr i} {
+            if {$i == $nearest} continue
+            set chunk [lindex $chunks $i]
+            set cx [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]] / double([llength $chunk]))}]
+            set cy [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]] / double([llength $chunk]))}]
+            set name [$driver getName]_split$i
+            set copy [odb::dbInst_create $rebalance_block [$driver getMaster] $name]
+            $copy setLocation $cx $cy
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $input_net
+            set copy_net [odb::dbNet_create $rebalance_block [$net getName]_split$i]
+            $copy_net setSigType CLOCK
+            [$copy findITerm Y] connect $copy_net
+            foreach sink $chunk {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr copies
+        }
+        puts [format "clock: leaf %s, %d registers over %.1f by %.1f um, cut into %d groups" [$net getName] $count \
+            $width $height $groups]
+    }
+    return $copies
+}
+
+# The registers at the top's ports against the registers' mean clock arrival, which the port delays take as their
+# reference (mean_clock_arrival of the signoff command's SDC procedures, at SS), and which the specification wants
+# them near. A port register whose arrival at SS lies more than min_gap before it gets delay buffers in front of its
+# clock pin, one BUFx4 for each 25 ps of the gap. On the build of commit 0a4222f the rst_n input's register was
+# clocked 80.5 ps before that mean, against 62.5 (run record 14). A port register is one whose data input a port
+# drives, or that drives an output port, through buffers and inverters at most.
+proc port_registers {} {
+    global rebalance_block
+    set registers {}
+    foreach bterm [$rebalance_block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[$bterm getIoType] eq "INPUT"} {
+                    if {![$iterm isInputSignal]} continue
+                    if {[string match SDFH* $master] && $pin eq "D"} {
+                        dict set registers [$inst getName] $inst
+                    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                        set next [[$inst findITerm Y] getNet]
+                        if {$next ne "NULL"} {lappend nets $next}
+                    }
+                } else {
+                    if {![$iterm isOutputSignal]} continue
+                    if {[string match SDFH* $master]} {
+                        dict set registers [$inst getName] $inst
+                    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                        set next [[$inst findITerm A] getNet]
+                        if {$next ne "NULL"} {lappend nets $next}
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+proc delay_early_port_registers {min_gap} {
+    set registers [port_registers]
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach inst $registers {
+        set arrival [rebalance_arrival [get_pins [$inst getName]/CLK]]
+        if {$arrival ne ""} {
+            lappend arrivals [list $inst $arrival]
+        }
+    }
+    set mean [expr {[mean_clock_arrival clk SS] * 1e-12}]
+    puts [format "clock: %d port registers from %.1f to %.1f ps, registers' mean clock arrival %.1f ps" \
+        [llength $arrivals] [expr {[tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]] * 1e12}] \
+        [expr {[tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]] * 1e12}] [expr {$mean * 1e12}]]
+    set added 0
+    foreach entry $arrivals {
+        lassign $entry inst arrival
+        set gap [expr {$mean - $arrival}]
+        if {$gap <= $min_gap} continue
+        set pin [get_pins [$inst getName]/CLK]
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set count [expr {max(1, int(round($gap / 25e-12)))}]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkbuf_port_delay_[incr ::rebalance_added] -net_name clknet_port_delay
+            incr added
+        }
+        puts [format "clock: port register %s at %.1f ps, %.1f ps before the mean: %d delay buffers" [$inst getName] \
+            [expr {$arrival * 1e12}] [expr {$gap * 1e12}] $count]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match clknet_port_delay* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    return $added
+}
