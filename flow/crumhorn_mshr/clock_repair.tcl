@@ -56,6 +56,13 @@ proc split_long_leaves {max_span group_span min_sinks} {
             }
         }
         set input_net [[$driver findITerm A] getNet]
+        # The leaf and the net before it change their pins, and their wires would no longer reach them: both are
+        # routed again, as the routed ECO does for every net whose pins change.
+        foreach changed [list $net $input_net] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
         for {set i 0} {$i < $groups} {incr i} {
             if {$i == $nearest} continue
             set chunk [lindex $chunks $i]
@@ -150,6 +157,10 @@ proc delay_early_port_registers {min_gap} {
         lassign [$inst getLocation] x y
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
         set count [expr {max(1, int(round($gap / 25e-12)))}]
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[$clock_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$clock_net getWire]
+        }
         for {set i 0} {$i < $count} {incr i} {
             insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
