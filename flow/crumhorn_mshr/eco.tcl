@@ -35,7 +35,10 @@ puts "eco: $leaf_copies leaf driver copies, $port_delays delay buffers in front 
 
 # Slew and capacitance keep a 10% margin, since a repaired net routes again on its own and can come out longer.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+# No buffer is removed: removing one merges two routed nets in the incremental global route, which stopped the first
+# round on the build of commit d8329f0 with GRT-0703 (no segment of the merged routes reached the removed buffer's
+# pin) at the setup repair's first move.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 # Hold buffers keep 20 ps of setup slack where they go: in the second round on the build of commit d8329f0 the setup
 # repair sped up the arbiter's message bank register's fanout, the hold repair then put two buffers behind that
 # register, where it also feeds the shared file's sub-entry gate enables, and after the route that path missed setup
