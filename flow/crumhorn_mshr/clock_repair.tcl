@@ -177,3 +177,61 @@ proc delay_early_port_registers {min_gap} {
     }
     return $added
 }
+
+# Leaf delays stacked on an inner buffer. The clock stage delays each ungated leaf that runs ahead of its tap's
+# gated registers by up to three BUFx4 in front of the leaf's driver, and took a buffer that drives a register and
+# further leaves for a leaf too. On the build of commit d8329f0 such a chain stood in front of the centre tap's
+# clkbuf_1_0__f_clknet_tap_centre_regs, which drives the rst_n input's register and the chains of four leaves
+# below it: those leaves were delayed twice, and their 72 registers arrived at 605 to 677 ps at SS on the extracted
+# wires of the first ECO round, against about 515 ps for the other leaves of the centre tap's register tree and 540
+# to 620 ps for its gated registers (run record 15). The chain is moved in front of the inner buffer's own
+# registers: the inner buffer is fed from the chain's input, and its registers from the chain's output. No cell is
+# added or removed. Returns the number of chains moved.
+proc move_stacked_leaf_delays {} {
+    global rebalance_block
+    set moved 0
+    foreach inst [$rebalance_block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_leaf_delay* $name]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set registers {}
+        set buffers 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend registers $iterm
+            } elseif {[string match clkbuf_leaf_delay* [[$iterm getInst] getName]]} {
+                incr buffers
+            }
+        }
+        # only a buffer below which another leaf's delays start
+        if {![llength $registers] || !$buffers} continue
+        set chain_output [[$inst findITerm A] getNet]
+        set input $chain_output
+        set chain 0
+        while 1 {
+            set driver [rebalance_leaf_driver $input]
+            if {$driver eq "" || ![string match clkbuf_leaf_delay* [$driver getName]]} break
+            incr chain
+            set input [[$driver findITerm A] getNet]
+        }
+        if {!$chain} continue
+        foreach changed [list $input $chain_output $output] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $input
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $chain_output
+        }
+        incr moved
+        puts "clock: $chain leaf delays in front of $name moved in front of its [llength $registers] registers"
+    }
+    return $moved
+}

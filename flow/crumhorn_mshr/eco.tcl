@@ -22,16 +22,18 @@ if {[llength $early_taps]} {
     puts "eco: [rebalance_insert $means $early_taps $register_mean 30e-12 eco] delay buffers in front of $early_taps"
 }
 
-# Clock leaves and port registers on the extracted wires: a long register leaf gets copies of its driver, and a
-# port register clocked early gets delay buffers (clock_repair.tcl). Later rounds find nothing left to do. The
-# copies and buffers are legalized with the repairs' cells after this script.
+# Clock leaves and port registers on the extracted wires: leaf delays stacked on an inner buffer move to its own
+# registers, a long register leaf gets copies of its driver, and a port register clocked early gets delay buffers
+# (clock_repair.tcl). Later rounds find nothing left to do. The copies and buffers are legalized with the repairs'
+# cells after this script.
 source $flow_dir/$design/clock_repair.tcl
 if {![llength $early_taps]} {
     detailed_placement
 }
+set moved_chains [move_stacked_leaf_delays]
 set leaf_copies [split_long_leaves 60 30 12]
 set port_delays [delay_early_port_registers 30e-12]
-puts "eco: $leaf_copies leaf driver copies, $port_delays delay buffers in front of port registers"
+puts "eco: $moved_chains leaf delay chains moved, $leaf_copies leaf driver copies, $port_delays delay buffers in front of port registers"
 
 # Slew and capacitance keep a 10% margin, since a repaired net routes again on its own and can come out longer.
 repair_design -slew_margin 10 -cap_margin 10
