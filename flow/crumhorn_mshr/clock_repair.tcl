@@ -33,14 +33,25 @@ proc split_long_leaves {max_span group_span min_sinks} {
         set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
         set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
         if {$width + $height <= $max_span} continue
+        # Groups are cut by place, not by count: a new group starts where the next register lies more than
+        # group_span from the current group's first one. Cut into equal counts, the leaf above left a group of 10
+        # registers over 57 um, 83.2 ps of clock slew at TT (run record 15).
         set axis [expr {$width >= $height ? 0 : 1}]
-        set groups [expr {int(ceil(max($width, $height) / $group_span))}]
         set sorted [lsort -integer -index $axis $sinks]
         set count [llength $sorted]
+        set span_dbu [expr {$group_span * $dbu}]
         set chunks {}
-        for {set i 0} {$i < $groups} {incr i} {
-            lappend chunks [lrange $sorted [expr {$i * $count / $groups}] [expr {($i + 1) * $count / $groups - 1}]]
+        set chunk {}
+        foreach sink $sorted {
+            if {[llength $chunk] && [lindex $sink $axis] - [lindex $chunk 0 $axis] > $span_dbu} {
+                lappend chunks $chunk
+                set chunk {}
+            }
+            lappend chunk $sink
         }
+        lappend chunks $chunk
+        set groups [llength $chunks]
+        if {$groups < 2} continue
         # the group nearest the driver keeps it
         lassign [$driver getLocation] driver_x driver_y
         set nearest 0

@@ -16,7 +16,6 @@ set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_2_drt"}]
 read_timing_views {SS FF}
 read_db $build_dir/$eco_from.odb
 set ::clock_tree_built 1
-read_constraints
 source $setrc_tcl
 set_dont_use $dont_use_cells
 source $flow_dir/$design/route.tcl
@@ -30,12 +29,19 @@ proc read_extracted {name} {
     foreach corner {SS FF} {
         read_spef -corner $corner $build_dir/$name.spef
     }
+    read_constraints
 }
 
 # extracted parasitics of the detailed route, each corner annotated from the same SPEF
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/$eco_from.spef
 }
+# The constraints are read on the extracted wires. Their port delays take the register nearest the registers' mean
+# clock arrival as reference, chosen when they are read: read before the parasitics, the rounds took a register
+# chosen on wireless clock nets, and on the build of commit bec3d7d the last round read hold +6.1 ps where the same
+# database with the constraints read after its SPEF, as the signoff command reads them, gave -11.7 ps at FF from
+# b3_req_mask[5] into u_bank3 (run record 15).
+read_constraints
 report_timing_summary ${eco_to}_before
 
 # During the repairs, a net that they change or add is timed on a placement estimate of its wires (the level's
