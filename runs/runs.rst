@@ -1018,3 +1018,47 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 14_east_column_and_routed_eco_rounds
+   * - top, routed ECO with placement estimates for changed nets, one round by hand on the ECO database of commit d8329f0
+     - ``crumhorn_mshr``
+     - routed ECO round 2
+     - -13.6
+     - -43
+     - +6.4
+     -
+     - clean
+     - 31,418
+     - 61.4%
+     - repairs read +5.4 ps; the same round without the estimates -27.4 ps; 15_routed_eco_estimates_and_clock_repairs
+   * - top, routed ECO with clock repairs, commit bec3d7d
+     - ``crumhorn_mshr``
+     - routed ECO, three rounds, final
+     - +5.9
+     - 0
+     - +6.1
+     -
+     - clean
+     - 31,415
+     - 61.4%
+     - rounds -8.2, +3.2, +5.9 ps; SIGNOFF FAIL, 25 passed: setup met, hold -11.7 ps at SS and -11.1 ps at FF into ``u_bank3``, 16 slew pins at SS, clock slew 83.2 ps at TT; 15_routed_eco_estimates_and_clock_repairs
+   * - partition sign-off, working build of commit bec3d7d
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     - 0
+     -
+     -
+     - clean
+     - 30,809
+     - 59.2%
+     - SIGNOFF PASS, 29 checks; 15_routed_eco_estimates_and_clock_repairs
+   * - make signoff from a clean checkout (commit 8fae6b1, brought to bec3d7d before its top's ECO stage)
+     - both
+     - routed ECO round 2 (killed)
+     - -8.2
+     - -13
+     - -16.5
+     -
+     -
+     - 31,406
+     - 61.4%
+     - equal to the working build at every stage to its first ECO round; its second round was stopped by the out-of-memory killer; 15_routed_eco_estimates_and_clock_repairs
