@@ -195,7 +195,7 @@ On the working build, with the outputs of the two sign-off runs (``scripts/flat_
 
 - func and bist at SS: setup +5.9 ps, hold +11.7 ps; across a partition boundary setup +18.4 ps and hold
   +11.7 ps. shift at SS: hold +22.5 ps. func at FF: hold -9.7 ps across a partition boundary, the inputs into the
-  partitions above. FLAT-FF
+  partitions above; bist at FF the same; shift at FF: hold -1.1 ps across a boundary. Setup at FF: +220.5 ps.
 - The partition budgets are still overrun at SS: ``l2rd_valid`` uses up to 919.5 ps of 600 (bank 0), the shared file's broadcast responses up to 805.4 ps of 600 (bank 0), the BIST
   write mask inputs up to 763.5 ps of 600 (bank 0), the request address inputs up to 674.1 ps of 540 (bank 4).
   No attempt at the budgets was made in this session.
