@@ -204,6 +204,15 @@ On the working build, with the outputs of the two sign-off runs (``scripts/flat_
 shift flat (1,704 to 1,705 flops each at the top, 4 chains of 1,262 in each partition), the macro read and size
 checks pass, and ``scripts/top_ir.py`` reads 0.83% on VDD and 1.05% on VSS at 141.0 mW.
 
+Hand-off views
+--------------
+
+``scripts/handoff.sh`` for each level on the working build wrote every view from the final databases (``make
+handoff`` would first run the routed ECO again, since its scripts changed after this build): each SDC reads back
+on its netlist (top: setup +5.86 ps and hold -12.49 ps in func and bist, hold -9.92 ps in shift; partition: setup
++52.08 ps, hold +2.10 ps), and ``scripts/pin_order.tcl`` on the top's database gave a table equal to
+``doc/pin_order.csv`` (3,171 pins). The top's views took about 7 minutes on 6 threads.
+
 Next
 ----
 
