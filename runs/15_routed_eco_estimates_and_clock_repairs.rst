@@ -162,10 +162,9 @@ One more round with the constraints read after the SPEF
 -------------------------------------------------------
 
 ``flow/lib/routed_eco.tcl`` at commit de75443 reads the constraints after the extracted SPEF, in each round and
-again after each round's own extraction. One round of it was run by hand (``ECO_FROM=6_2_drt ECO_TO=6_2_eco4``,
-outside ``make``) on the final ECO database of the working build, with the clock repairs of commit bec3d7d, which
+again after each round's own extraction. One round of it was run as a command of its own, outside ``make`` (``ECO_FROM=6_2_drt ECO_TO=6_2_eco4``), on the final ECO database of the working build, with the clock repairs of commit bec3d7d, which
 found nothing to do. Its first report read setup +5.9 ps and hold -12.5 ps at FF; its hold repair put 437 hold
-buffers on 386 endpoints, most of them the inputs into ``u_bank3`` and the other partitions; on its extracted
+buffers for 386 endpoints (which endpoints was not read out); on its extracted
 wires it read +5.9 ps and hold +3.7 ps. The final stage and the GDS step were run on it in a scratch build folder,
 and ``signoff run --only slack,electrical,clocks`` there passed setup and hold in every mode and corner (its only
 slack failures were the two setup rows of ``signoff/pending`` left from commit 0a4222f, which it asked to

@@ -1018,7 +1018,7 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 14_east_column_and_routed_eco_rounds
-   * - top, routed ECO with placement estimates for changed nets, one round by hand on the ECO database of commit d8329f0
+   * - top, routed ECO with placement estimates for changed nets, one round outside make on the ECO database of commit d8329f0
      - ``crumhorn_mshr``
      - routed ECO round 2
      - -13.6

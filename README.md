@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The latest layout is the working build of commit bec3d7d, whose stages up to the route equal those of `make signoff` in a clean checkout of that commit, and whose routed ECO now converges in its three rounds (run record 15). On it the partition ends in SIGNOFF PASS with 29 checks passed (runs/signoff/mshr_bank.txt). The top ends in SIGNOFF FAIL with 25 checks passed (runs/signoff/crumhorn_mshr.txt): setup is met in every mode and corner (+5.9 ps at SS, -42.7 ps on commit 0a4222f), and so are port skew, DRC, LVS, routing and the function checks; hold misses by 11.7 ps at SS and 11.1 ps at FF on inputs that pass through the top into `u_bank3`, 16, 7 and 13 pins exceed the slew limit at SS, TT and FF, the clock pin slew at TT reaches 83.2 ps on 5 pins, and the drop check keeps its two 'tool:' rows. The hold miss came from the routed ECO reading its constraints before the extracted wires; with them read after, one more round run by hand on that database met setup and hold in every mode and corner of the sign-off command's slack check. That fix and a finer cut of long clock leaves are committed (de75443) but have not run through `make`. `make signoff` from a clean checkout ran to the first ECO round of commit bec3d7d, equal to the working build, and was stopped there by the out-of-memory killer. `signoff run --release` was not run. Open items are listed below; figures that name older builds are from those builds.
+**Status: the partition is signed off; the top is not.** The RTL is frozen (specification, section RTL freeze). The latest layout is the working build of commit bec3d7d, whose stages up to the route equal those of `make signoff` in a clean checkout of that commit, and whose routed ECO now converges in its three rounds (run record 15). On it the partition ends in SIGNOFF PASS with 29 checks passed (runs/signoff/mshr_bank.txt). The top ends in SIGNOFF FAIL with 25 checks passed (runs/signoff/crumhorn_mshr.txt): setup is met in every mode and corner (+5.9 ps at SS, -42.7 ps on commit 0a4222f), and so are port skew, DRC, LVS, routing and the function checks; hold misses by 11.7 ps at SS and 11.1 ps at FF on inputs that pass through the top into `u_bank3`, 16, 7 and 13 pins exceed the slew limit at SS, TT and FF, the clock pin slew at TT reaches 83.2 ps on 5 pins, and the drop check keeps its two 'tool:' rows. The hold miss came from the routed ECO reading its constraints before the extracted wires; with them read after, one more round run outside `make` on that database met setup and hold in every mode and corner of the sign-off command's slack check. That fix and a finer cut of long clock leaves are committed (de75443) but have not run through `make`. `make signoff` from a clean checkout ran to the first ECO round of commit bec3d7d, equal to the working build, and was stopped there by the out-of-memory killer. `signoff run --release` was not run. Open items are listed below; figures that name older builds are from those builds.
 
 ## Targets
 
@@ -24,7 +24,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400) | full `signoff run` on the route of the build of commit 4b79214 (size and goals pass), runs/signoff/crumhorn_mshr_4b79214_route.txt |
 | SLVT share, each level | at most 28% | 11.5% partition routed, 11.0% top after the routed ECO (flow reports, fill cells left out) | partition and top of the working build of commit bec3d7d; runs/15_routed_eco_estimates_and_clock_repairs.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold at FF | full `signoff run signoff/mshr_bank.toml` on the working build of commit bec3d7d, runs/signoff/mshr_bank.txt |
-| Setup and hold in every mode, top, extracted | met | setup met in every mode and corner (+5.9 ps at SS); hold -11.7 ps at SS and TT and -11.1 ps at FF (140 endpoints), on inputs that pass through the top into `u_bank3`; met in every mode and corner after one more routed ECO round by hand with the constraints read after the SPEF | full `signoff run` at the top on the working build of commit bec3d7d (runs/signoff/crumhorn_mshr.txt); `signoff run --only slack,electrical,clocks` on that extra round; runs/15_routed_eco_estimates_and_clock_repairs.rst |
+| Setup and hold in every mode, top, extracted | met | setup met in every mode and corner (+5.9 ps at SS); hold -11.7 ps at SS and TT and -11.1 ps at FF (140 endpoints), on inputs that pass through the top into `u_bank3`; met in every mode and corner after one more routed ECO round outside `make` with the constraints read after the SPEF | full `signoff run` at the top on the working build of commit bec3d7d (runs/signoff/crumhorn_mshr.txt); `signoff run --only slack,electrical,clocks` on that extra round; runs/15_routed_eco_estimates_and_clock_repairs.rst |
 | Setup and hold in every mode, flat, extracted | met | setup +5.9 ps at SS (+18.4 ps across a boundary); hold +11.7 ps at SS and -9.7 ps at FF across a boundary (func), the inputs into the partitions | `scripts/flat_timing.sh` on the working build of commit bec3d7d, runs/flat_timing/, runs/15_routed_eco_estimates_and_clock_repairs.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` on the working build of commit bec3d7d, runs/15_routed_eco_estimates_and_clock_repairs.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
@@ -36,7 +36,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- Top hold, working build of commit bec3d7d: -11.7 ps at SS and TT (`scan_in[13]` into `u_bank3/scan_in[1]`) and -11.1 ps at FF (`b3_req_mask[5]` into `u_bank3/req_mask[5]`, 140 endpoints), inputs that pass through the top into a partition. The routed ECO read its constraints before the extracted wires, so the port delays' reference register was chosen on wireless clock nets and the rounds read hold +6.1 ps. `u_bank3`'s registers are clocked 47.0 ps after the top registers' mean at FF (runs/clock/route.txt). Since commit de75443 the ECO reads the constraints after the SPEF; one more round run by hand that way on this database met setup and hold in every mode and corner of the sign-off command's slack check, with about 440 more cells, most of them hold buffers on these inputs. Not yet run through `make` (run record 15).
+- Top hold, working build of commit bec3d7d: -11.7 ps at SS and TT (`scan_in[13]` into `u_bank3/scan_in[1]`) and -11.1 ps at FF (`b3_req_mask[5]` into `u_bank3/req_mask[5]`, 140 endpoints), inputs that pass through the top into a partition. The routed ECO read its constraints before the extracted wires, so the port delays' reference register was chosen on wireless clock nets and the rounds read hold +6.1 ps. `u_bank3`'s registers are clocked 47.0 ps after the top registers' mean at FF (runs/clock/route.txt). Since commit de75443 the ECO reads the constraints after the SPEF; one more round run outside `make` that way on this database met setup and hold in every mode and corner of the sign-off command's slack check, with 437 more hold buffers (for 386 endpoints, not read out one by one). Not yet run through `make` (run record 15).
 - Slew, same build: 16, 7 and 13 pins over 320 ps at SS, TT and FF (358.1 ps at worst). The ECO's slew repair reports these misses found and repaired but changes no cell on them, with the placement estimate as parasitics source or with none (then on wire load models): it judges them on its own estimates, not on their extracted wires (run record 15).
 - Clock pin slew at TT, same build: 83.2 ps against 60 on 5 pins of one leaf that the ECO's leaf cut left at 10 registers over 57 um. The cut now goes by place, at most 30 um a group (commit de75443, run on that database by itself only, not through `make`).
 - `make signoff` from a clean checkout has not ended at this commit: the one started this session equalled the working build to the first ECO round and was stopped by the out-of-memory killer in the second, when a sign-off run started beside it (run record 15). `signoff run --release` has not been run.
