@@ -221,3 +221,5 @@ Next
 - Hold into the partitions at FF: the partitions are clocked 12 to 47 ps after the top's registers at FF; balance
   them at FF as well as at SS, so that the hold buffers on these inputs are not needed.
 - The partition budgets and the clock stage's structure (the tap buffer's copy for the reset pipeline) remain.
+
+CI on a clean clone of commit c7ef548 with an empty HOME (``bash .ci/run``): 9 of 9 steps passed in 687 s.

@@ -1062,3 +1062,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 31,406
      - 61.4%
      - equal to the working build at every stage to its first ECO round; its second round was stopped by the out-of-memory killer; 15_routed_eco_estimates_and_clock_repairs
+   * - CI on a clean clone, empty HOME (687 s, 9 of 9 steps), commit c7ef548
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15_routed_eco_estimates_and_clock_repairs
