@@ -1029,6 +1029,17 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 31,418
      - 61.4%
      - repairs read +5.4 ps; the same round without the estimates -27.4 ps; 15_routed_eco_estimates_and_clock_repairs
+   * - top, routed ECO first round with estimates, leaf copies and port register delays, no chain moved, commit 3e53342 (route of d8329f0)
+     - ``crumhorn_mshr``
+     - routed ECO round 1 (round 2 stopped)
+     - -12.9
+     - -17
+     - +2.0
+     -
+     - clean
+     - 31,401
+     - 61.4%
+     - worst ``gen_input[3]`` slot select clocked at 618.0 ps behind six stacked leaf delays; 15_routed_eco_estimates_and_clock_repairs
    * - top, routed ECO with clock repairs, commit bec3d7d
      - ``crumhorn_mshr``
      - routed ECO, three rounds, final
@@ -1040,6 +1051,17 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 31,415
      - 61.4%
      - rounds -8.2, +3.2, +5.9 ps; SIGNOFF FAIL, 25 passed: setup met, hold -11.7 ps at SS and -11.1 ps at FF into ``u_bank3``, 16 slew pins at SS, clock slew 83.2 ps at TT; 15_routed_eco_estimates_and_clock_repairs
+   * - top, one more ECO round outside make with the constraints read after the SPEF (commit de75443), on the final ECO database of bec3d7d
+     - ``crumhorn_mshr``
+     - routed ECO round 4, final, GDS
+     - +5.9
+     - 0
+     - +3.7
+     -
+     - not checked
+     - 31,852
+     - 61.4%
+     - 437 hold buffers; ``signoff run --only slack,electrical,clocks``: setup and hold met in every mode and corner, slew and clock slew as before; 15_routed_eco_estimates_and_clock_repairs
    * - partition sign-off, working build of commit bec3d7d
      - ``mshr_bank``
      - sign-off
