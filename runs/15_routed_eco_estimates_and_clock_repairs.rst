@@ -223,3 +223,4 @@ Next
 - The partition budgets and the clock stage's structure (the tap buffer's copy for the reset pipeline) remain.
 
 CI on a clean clone of commit c7ef548 with an empty HOME (``bash .ci/run``): 9 of 9 steps passed in 687 s.
+CI on a clean clone of commit 8e6b39a with an empty HOME: 9 of 9 steps passed in 656 s.

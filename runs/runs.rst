@@ -1095,3 +1095,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 15_routed_eco_estimates_and_clock_repairs
+   * - CI on a clean clone, empty HOME (656 s, 9 of 9 steps), commit 8e6b39a
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15_routed_eco_estimates_and_clock_repairs
