@@ -52,6 +52,13 @@ switch $::sdc_mode {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The kit's slew limit (320 ps) on every pin, the partitions' inputs too. The partition's timing views give its
+# pins no limit, so no repair saw them: on the extracted wires of the build of commit bec3d7d, 127 nets into the
+# partitions (shared-file responses and BIST settings, up to 293 um and unbuffered) reached up to 1.53 ns at their
+# pins, while the kit's cell pins were within 38 ps of the limit. With it, the placement's repair on that build's
+# global placement buffered 152 nets and ended with none over (run record 16).
+set_max_transition 320 [current_design]
+
 # port budgets against the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
