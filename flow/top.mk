@@ -32,16 +32,16 @@ $(TOP_DIR)/6_2_route.odb: private override THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_route.stamp
 	$(call run_openroad,crumhorn_mshr,droute)
 
-# The routed ECO (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl and the clock repairs of
-# flow/crumhorn_mshr/clock_repair.tcl) mends the last setup, hold, slew and capacitance misses on the extracted wires
-# of the detailed route: only the cells that the repairs add or change move, only the nets whose pins change are
-# routed again, and its database is the one that the final stage reads. It runs in three rounds, each on the
-# extracted wires of the one before, since a round's new and changed nets are timed on estimates until they are
-# routed and extracted. On the build of commit bec3d7d the rounds read -8.2, +3.2 and +5.9 ps at SS (run record 15);
-# without the estimates, on commit 0a4222f, the first round ended at -144.6 ps where its repairs had read +5.0 ps
-# (run record 14). Its detailed route runs on the route's thread count.
+# The routed ECO (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl, the clock repairs of
+# flow/crumhorn_mshr/clock_repair.tcl and the slew repair of flow/crumhorn_mshr/slew_repair.tcl) mends the last setup,
+# hold, slew and capacitance misses on the extracted wires of the detailed route: only the cells that the repairs add
+# or change move, only the nets whose pins change are routed again, and its database is the one that the final stage
+# reads. It runs in three rounds, each on the extracted wires of the one before, since a round's new and changed nets
+# are timed on estimates until they are routed and extracted. On the build of commit bec3d7d the rounds read -8.2,
+# +3.2 and +5.9 ps at SS (run record 15); without the estimates, on commit 0a4222f, the first round ended at -144.6 ps
+# where its repairs had read +5.0 ps (run record 14). Its detailed route runs on the route's thread count.
 eco_inputs = flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/clock_balance.tcl \
-	flow/crumhorn_mshr/clock_repair.tcl \
+	flow/crumhorn_mshr/clock_repair.tcl flow/crumhorn_mshr/slew_repair.tcl \
 	flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr)
 $(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_eco2.stamp $(TOP_DIR)/6_2_drt.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/6_2_eco1.stamp $(TOP_DIR)/6_2_eco2.stamp $(TOP_DIR)/6_2_drt.stamp: FORCE

@@ -35,6 +35,14 @@ set leaf_copies [split_long_leaves 60 30 12]
 set port_delays [delay_early_port_registers 30e-12]
 puts "eco: $moved_chains leaf delay chains moved, $leaf_copies leaf driver copies, $port_delays delay buffers in front of port registers"
 
+# Slew on the extracted wires, which repair_design does not read (slew_repair.tcl): loads over 85% of the 320 ps
+# limit of the kit and the SDC get buffers by place, one every 60 um out from the driver, BUFx6f. On the extracted
+# wires of the build of commit bec3d7d, without the SDC's limit on the partitions' inputs at placement, one pass
+# put 804 buffers on 347 nets and left none over on the estimates (run record 16).
+source $flow_dir/$design/slew_repair.tcl
+set slew_buffers [repair_extracted_slew 320 0.85 60 4 BUFx6f_ASAP7_75t_R]
+puts "eco: $slew_buffers buffers for slew on the extracted wires"
+
 # Slew and capacitance keep a 10% margin, since a repaired net routes again on its own and can come out longer.
 repair_design -slew_margin 10 -cap_margin 10
 # No buffer is removed: removing one merges two routed nets in the incremental global route, which stopped the first
