@@ -76,12 +76,13 @@ endef
 $(eval $(call level_rules,mshr_bank,))
 
 # timing views and abstract of the partition for the top, one corner a session, from the routed partition
-# unless another stage is named
+# unless another stage is named; each corner's session has its own log, so that make -j runs them side by side
 VIEW_SOURCE_mshr_bank ?= 6_final
 $(BUILD_ROOT)/mshr_bank/views/mshr_bank_%.lib: $(BUILD_ROOT)/mshr_bank/$(VIEW_SOURCE_mshr_bank).odb $(BUILD_ROOT)/mshr_bank/5_views.stamp
 	@mkdir -p $(@D)
-	VIEW_SOURCE=$(VIEW_SOURCE_mshr_bank) CORNER=$* $(call run_openroad,mshr_bank,views)
-	@mv $(BUILD_ROOT)/mshr_bank/logs/views.log $(BUILD_ROOT)/mshr_bank/logs/views_$*.log
+	VIEW_SOURCE=$(VIEW_SOURCE_mshr_bank) CORNER=$* $(call stage_env,mshr_bank) $(OPENROAD) -exit -no_init \
+		-threads $(THREADS) flow/lib/views.tcl > $(BUILD_ROOT)/mshr_bank/logs/views_$*.log 2>&1 \
+		|| { tail -40 $(BUILD_ROOT)/mshr_bank/logs/views_$*.log; exit 1; }
 
 $(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef: $(BUILD_ROOT)/mshr_bank/views/mshr_bank_SS.lib
 
