@@ -22,6 +22,18 @@ if {[file exists $flow_dir/$design/rebalance.tcl]} {
     report_timing_summary 6_1_hold_rebalanced
 }
 
+# An incremental global route runs few of the router's extra iterations. On the build of commit f5422e4, whose
+# placement buffers the partitions' inputs for slew, the one after the setup repair below stopped with GRT-0116 on
+# a single overflowed gcell over the shared file (capacity 23, usage 24), where this stage's whole global route of
+# the same placement had ended with no overflow. When an incremental route ends congested, the level is routed
+# globally again as a whole, with all the extra iterations, and the stage stops only if that fails too.
+proc end_incremental_route {report} {
+    if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+        puts "hold: incremental global route ended with congestion ($message); the level is routed globally again"
+        global_route -congestion_report_file $report
+    }
+}
+
 # The new global routes differ from those on which the global route stage repaired setup. On the top's arbiter
 # path into the granted message setup fell from -28.5 ps there to -156.7 ps on them, so slew, capacitance and
 # setup are repaired again first. Then hold is repaired at FF with the clock stage's margin while setup is kept at
@@ -30,11 +42,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_hold_congestion_setup.rpt
+end_incremental_route $build_dir/reports/6_1_hold_congestion_setup.rpt
 global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_hold_congestion_repair.rpt
+end_incremental_route $build_dir/reports/6_1_hold_congestion_repair.rpt
 check_placement -verbose
 global_connect
 
