@@ -31,6 +31,10 @@ proc end_incremental_route {report} {
     if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
         puts "hold: incremental global route ended with congestion ($message); the level is routed globally again"
         global_route -congestion_report_file $report
+        # new estimates on the new routes: without them, the hold repair after such a route read -153.2 ps on 2,051
+        # endpoints (u_bank0/req_addr[1] the worst), against -36.2 ps on this stage's first global routes
+        estimate_parasitics -global_routing
+        report_timing_summary [file rootname [file tail $report]]_rerouted
     }
 }
 
