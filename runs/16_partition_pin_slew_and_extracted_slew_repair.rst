@@ -68,3 +68,102 @@ that it cannot find, stops the round with an error; ports over the limit are rep
 Run by itself on the bec3d7d build's ``6_2_drt`` with its extracted SPEF (scratch session, before the limit of
 commit 9aac0be was in the layout): pass 1 found 347 nets with a load over 272 ps, the partition pins among them, and
 inserted 804 buffers; pass 2 found none on the estimates. That database was not routed again.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make THREADS=6 mshr_bank-gds mshr_bank-views`` and the top's synthesis started at 05:37 in a clean clone of
+commit f5422e4 with an empty build folder; the partition's stages equal those of every build since commit 8516659
+to the digit (``6_final``: setup +52.1 ps, hold +1.5 ps, 149,806 cells; 6 threads, 82 minutes to its views, 68 of
+them in the detailed route). The clone was then brought forward to commit 24a7b96, which makes the partition's
+sign-off a target of its own so that ``make -j2 THREADS=6 signoff`` runs it beside the top's stages. The
+partition's sign-off there passed: SIGNOFF PASS, 29 checks, setup +52.1 ps and hold +2.0 ps, in 26 minutes
+(runs/signoff/mshr_bank.txt).
+
+Hold stage: a congested incremental global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's stages ran to the hold stage (``5_place``: -123.1 ps; ``6_cts``: -38.9 ps; ``6_1_grt``: +1.0 ps, hold
+-46.3 ps, 30,290 cells). There the incremental global route after the setup repair stopped the stage with GRT-0116:
+
+::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: hold.tcl, 33 GRT-0116
+
+The stage's first, whole global route of the same placement had ended with no overflow after its extra
+iterations; its congestion report named one horizontal gcell at (282.7, 214.9) um over the shared file, capacity
+23 and usage 24, among the shared file's gated clock trees and request address nets. An incremental route runs few
+extra iterations. ``flow/lib/hold.tcl`` (commit 8ac6244) now routes the level globally again as a whole when an
+incremental route ends congested, and stops only if that fails too. Its first run did so, and the hold repair that
+followed read -153.2 ps on 2,051 endpoints (``u_bank0/req_addr[1]`` the worst), with no new estimate of the
+parasitics on the new routes. That run was stopped. Since commit f46ee46 the parasitics are estimated again on the
+new routes after the whole route, and the hold repair then read -55.0 ps on 683 endpoints, with setup -49.8 ps on
+the new routes (``6_1_hold_congestion_setup_rerouted``), against -36.2 and -43.2 ps on the stage's first routes
+after the clock balance.
+
+Detailed route and routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold stage ended at -49.8 ps with hold +6.6 ps and 31,760 cells (1,404 more). The detailed route
+(``6_2_route``) ended clean after 6 passes in 40 minutes (11,600 markers after the first pass, 1,582 after the
+second); on its extracted wires it read -49.4 ps and hold -8.4 ps. The three ECO rounds, each ending in its own
+detailed route:
+
+.. list-table:: Routed ECO rounds, flow reports at SS (hold at FF) on each round's extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Repairs read (ps)
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Cells
+   * - 1
+     - 25 delay buffers in front of 11 taps, 1 leaf delay chain moved, 4 delay buffers in front of the ``rst_n``
+       register (479.6 ps against a mean of 586.0 ps); slew repair: 221 nets over 272 ps, 297 buffers, none left on
+       the estimates; 27 setup and 117 hold endpoints repaired
+     - +7.6, hold +5.0
+     - -18.8
+     - +2.5
+     - 32,215
+   * - 2
+     - slew repair: 37 nets, 36 buffers; 6 setup and 22 hold endpoints. The detailed route stopped once with
+       DRT-1231 (``u_shared_file.entry_sub[1166]``'s SE pin without an access point); the round removed the wires
+       of that net (``net2798``, the shared file's scan enable) and routed again, the retry's first run. The second
+       attempt stopped at 110 markers, which it could not clear in its passes
+     - +12.7, hold +5.0
+     - -34.9
+     - +3.8
+     - 32,279
+   * - 3
+     - slew repair: 7 nets, 7 buffers; 2 setup and 8 hold endpoints; its route ended with no marker
+     - +14.1, hold +5.0
+     - +13.9
+     - +4.9
+     - 32,297
+
+Round 2's loss (-34.9 ps after +12.7 in its repairs) came with the scan enable net's new route; round 3 mended it.
+The slew repair's count of nets over 85% of the limit fell from 221 to 37 to 7.
+
+Sign-off
+~~~~~~~~
+
+- Partition: SIGNOFF PASS, 29 checks (runs/signoff/mshr_bank.txt).
+- Top: ``signoff run -j 12`` after the handoff views, 30 minutes (runs/signoff/crumhorn_mshr.txt): SIGNOFF FAIL
+  with 26 checks passed. Setup is met in every mode and corner (+13.9 ps at SS), hold too (+4.9 ps), and no pin
+  is over the slew limit in any mode or corner, the partitions' pins included; ``slack`` and ``electrical``
+  failed only because the 18 pending rows of the hold and slew misses of the build of commit bec3d7d had nothing
+  left under them ("remove the row"), and were removed. Routing, DRC, LVS, levels, port skew (``clocks``) and the
+  function checks pass. Open: clock pin slew at TT, 94.2 ps on 3 pins (``u_shared_file.entry_sub[1275]``), and the
+  drop check's two 'tool:' rows (4.23% and 5.29%, 141.26 mW).
+- ``scripts/four_state.sh`` passed; ``make own-checks``: all 36 chains shift flat, the macro read and size checks
+  pass, and ``scripts/top_ir.py`` reads 0.83% on VDD and 1.05% on VSS at 141.0 mW.
+- Flat timing (``scripts/flat_timing.sh``; func and bist at SS): setup +13.9 ps, +94.6 ps across a partition
+  boundary (+18.4 ps on the build of commit bec3d7d); hold -5.3 ps across a boundary at SS. The partition budgets are
+  still overrun: ``l2rd_valid`` uses up to 842.4 ps of 600 (bank 0; 919.5 before), the BIST write mask up to 799.2
+  ps (bank 1; 763.5 before), the shared file's broadcast responses up to 760.2 ps (bank 2; 805.4 before), scan
+  inputs up to 723.0 ps, request tags 612.8 ps of 540 (bank 5). The slew limit on the partitions' pins shortened
+  the responses' paths but not the others'.
+
+``runs/crumhorn_mshr_route.png`` is the final database of this build.

@@ -1106,3 +1106,91 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 15_routed_eco_estimates_and_clock_repairs
+   * - make signoff from a clean checkout (commit f5422e4, brought to f46ee46 before the top's hold stage): partition
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     - 0
+     - +2.0
+     -
+     - clean
+     - 30,809
+     - 59.2%
+     - SIGNOFF PASS, 29 checks; 16_partition_pin_slew_and_extracted_slew_repair
+   * - same run: top hold stage, first try
+     - ``crumhorn_mshr``
+     - hold stage (stopped)
+     -
+     -
+     -
+     - GRT-0116 in an incremental route
+     -
+     -
+     -
+     - one gcell over the shared file, capacity 23, usage 24; 16_partition_pin_slew_and_extracted_slew_repair
+   * - same run: top hold stage, whole global route after the congested incremental one, without new estimates
+     - ``crumhorn_mshr``
+     - hold stage (stopped)
+     -
+     -
+     - -153.2
+     - 0
+     -
+     -
+     -
+     - hold repair read 2,051 endpoints on stale parasitics; 16_partition_pin_slew_and_extracted_slew_repair
+   * - same run: top hold stage with new estimates (commit f46ee46)
+     - ``crumhorn_mshr``
+     - hold stage
+     - -49.8
+     - -272
+     - +6.6
+     - 0
+     -
+     - 31,760
+     - 61.4%
+     - 16_partition_pin_slew_and_extracted_slew_repair
+   * - same run: top detailed route
+     - ``crumhorn_mshr``
+     - detailed route, extracted
+     - -49.4
+     - -1,190
+     - -8.4
+     -
+     - clean after 6 passes, 40 min
+     - 31,760
+     - 61.4%
+     - 16_partition_pin_slew_and_extracted_slew_repair
+   * - same run: top routed ECO, three rounds
+     - ``crumhorn_mshr``
+     - routed ECO
+     - +13.9
+     - 0
+     - +4.9
+     -
+     - clean
+     - 32,297
+     - 61.4%
+     - rounds -18.8, -34.9, +13.9 ps; slew repair 297, 36, 7 buffers; DRT-1231 retry ran once; 16_partition_pin_slew_and_extracted_slew_repair
+   * - same run: top sign-off
+     - ``crumhorn_mshr``
+     - sign-off
+     - +13.9
+     - 0
+     - +4.9
+     -
+     - clean
+     - 32,297
+     - 61.4%
+     - SIGNOFF FAIL, 26 passed: setup, hold and slew met; failed only on 18 stale pending rows (removed); open: clock slew 94.2 ps at TT, drop 'tool:' rows; 16_partition_pin_slew_and_extracted_slew_repair
+   * - same run: four-state, own checks and flat timing
+     - both
+     - own checks
+     - +13.9
+     -
+     - -5.3 (flat, SS)
+     -
+     -
+     -
+     -
+     - own checks pass; flat: budgets overrun up to 842.4 ps of 600, hold -5.3 ps across a boundary; 16_partition_pin_slew_and_extracted_slew_repair
