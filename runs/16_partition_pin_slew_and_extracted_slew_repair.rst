@@ -160,7 +160,7 @@ Sign-off
 - ``scripts/four_state.sh`` passed; ``make own-checks``: all 36 chains shift flat, the macro read and size checks
   pass, and ``scripts/top_ir.py`` reads 0.83% on VDD and 1.05% on VSS at 141.0 mW.
 - Flat timing (``scripts/flat_timing.sh``; func and bist at SS): setup +13.9 ps, +94.6 ps across a partition
-  boundary (+18.4 ps on the build of commit bec3d7d); hold -5.3 ps across a boundary at SS. The partition budgets are
+  boundary (+18.4 ps on the build of commit bec3d7d); hold -5.3 ps across a boundary at SS, and at FF -21.1 ps in func and bist and -17.4 ps in shift (setup +214.7 ps). ``make signoff`` ended with 'failed: crumhorn_mshr flat_timing'. The partition budgets are
   still overrun: ``l2rd_valid`` uses up to 842.4 ps of 600 (bank 0; 919.5 before), the BIST write mask up to 799.2
   ps (bank 1; 763.5 before), the shared file's broadcast responses up to 760.2 ps (bank 2; 805.4 before), scan
   inputs up to 723.0 ps, request tags 612.8 ps of 540 (bank 5). The slew limit on the partitions' pins shortened

@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not, with only its clock slew row and the drop check's two 'tool:' rows open.** The RTL is frozen (specification, section RTL freeze). The latest layout is `make -j2 THREADS=6 signoff` from an empty build folder in a clean checkout of commit f5422e4, brought to commit f46ee46 before the top's hold stage (run record 16). The partition ends in SIGNOFF PASS with 29 checks passed (runs/signoff/mshr_bank.txt). The top's sign-off ends in SIGNOFF FAIL with 26 checks passed (runs/signoff/crumhorn_mshr.txt): setup (+13.9 ps at SS) and hold (+4.9 ps) are met in every mode and corner, no pin exceeds the slew limit, the partitions' inputs included, and routing, DRC, LVS, levels and the function checks pass. Its two failures were only the 18 pending rows of the earlier build's hold and slew misses, which had nothing left under them and are removed; left open are the clock pin slew at TT (94.2 ps on 3 pins, limit 60) and the drop check's two 'tool:' rows. The same `make signoff` ends failed on the flat timing: the partitions' port budgets are overrun (up to 842.4 ps of 600) and flat hold misses by 5.3 ps across a partition boundary at SS. `signoff run --release` was not run. Open items are listed below; figures that name older builds are from those builds.
+**Status: the partition is signed off; the top is not, with only its clock slew row and the drop check's two 'tool:' rows open.** The RTL is frozen (specification, section RTL freeze). The latest layout is `make -j2 THREADS=6 signoff` from an empty build folder in a clean checkout of commit f5422e4, brought to commit f46ee46 before the top's hold stage (run record 16). The partition ends in SIGNOFF PASS with 29 checks passed (runs/signoff/mshr_bank.txt). The top's sign-off ends in SIGNOFF FAIL with 26 checks passed (runs/signoff/crumhorn_mshr.txt): setup (+13.9 ps at SS) and hold (+4.9 ps) are met in every mode and corner, no pin exceeds the slew limit, the partitions' inputs included, and routing, DRC, LVS, levels and the function checks pass. Its two failures were only the 18 pending rows of the earlier build's hold and slew misses, which had nothing left under them and are removed; left open are the clock pin slew at TT (94.2 ps on 3 pins, limit 60) and the drop check's two 'tool:' rows. The same `make signoff` ends failed on the flat timing: the partitions' port budgets are overrun (up to 842.4 ps of 600) and flat hold misses across a partition boundary by 5.3 ps at SS and 21.1 ps at FF (func and bist; 17.4 ps in shift at FF). `signoff run --release` was not run. Open items are listed below; figures that name older builds are from those builds.
 
 ## Targets
 
@@ -25,7 +25,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | SLVT share, each level | at most 28% | 11.5% partition routed, 10.7% top after the routed ECO (flow reports, fill cells left out) | `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage); runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold | full `signoff run signoff/mshr_bank.toml` in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/signoff/mshr_bank.txt |
 | Setup and hold in every mode, top, extracted | met | met in every mode and corner: setup +13.9 ps at SS, hold +4.9 ps; no pin over the slew limit | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/signoff/crumhorn_mshr.txt |
-| Setup and hold in every mode, flat, extracted | met | setup +13.9 ps at SS (+94.6 ps across a boundary); hold -5.3 ps across a partition boundary at SS (func, bist); FF sessions in runs/flat_timing/ | `scripts/flat_timing.sh` in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/flat_timing/, runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
+| Setup and hold in every mode, flat, extracted | met | setup +13.9 ps at SS (+94.6 ps across a boundary); hold across a partition boundary -5.3 ps at SS and -21.1 ps at FF (func, bist), -17.4 ps at FF in shift | `scripts/flat_timing.sh` in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/flat_timing/, runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` on the working build of commit bec3d7d, runs/15_routed_eco_estimates_and_clock_repairs.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
 | Static IR drop | 3% (2% top, 1% partition) | partition passes in its sign-off; top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` at 141.0 mW (the sign-off check reads 4.23% and 5.29%, see Use) | `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/signoff/mshr_bank.txt, runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
@@ -38,7 +38,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 - Clock pin slew at TT on the top (run record 16): 94.2 ps against 60 on 3 pins of the shared file's registers behind a sub-entry clock gate (`u_shared_file.entry_sub[1275]`). The ECO's leaf cut treats leaves of at least 12 registers over more than 60 um and cut none on this build; the leaf was not read out.
 - Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 16): `l2rd_valid` uses up to 842.4 ps of 600 (bank 0), the BIST write mask up to 799.2 ps (bank 1), the shared file's broadcast responses up to 760.2 ps (bank 2), scan inputs up to 723.0 ps (bank 7), request tags 612.8 ps of 540 (bank 5). Three attempts so far: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (run record 14), and the design slew limit that buffers the partitions' inputs (run record 16). `l2rd_valid` is a partition register whose flat path ends, by the RTL, in the L2 request's read holder (`read_held`, `l2rd_ready` and the enable of the read clock gate); the path itself was not read out on this build.
-- Flat hold across a partition boundary: -5.3 ps at SS in func and bist (run record 16); the top's own sign-off, which times the partitions by their views, meets hold.
+- Flat hold across a partition boundary (run record 16): -5.3 ps at SS and -21.1 ps at FF in func and bist, -17.4 ps at FF in shift; the top's own sign-off, which times the partitions by their views, meets hold. The paths were not read out on this build; on earlier builds they were the inputs that pass through the top into partitions clocked later than the top's registers at FF.
 - `signoff run --release` has not been run.
 - The sign-off command's drop check at the top: its solver takes each partition's current in at the middle of each full-height supply pin, which no layout of the partition does, and its settings have no key for it. Tried again at version 1.6d on the build of run record 16, it read 4.23% and 5.29% at 141.26 mW. Its two items stay open as 'tool:' rows; `scripts/top_ir.py` stands in (see Use) and reads 0.83% and 1.05% there (141.0 mW).
 - The clock stage's structure: the centre tap holds a copy of its tap buffer (`clone_1_clkbuf_tap_centre`) in the east column that drives the reset pipeline's registers, which stand in no region, and its leaf delays were stacked on one inner buffer; the ECO mends the second on the extracted wires, the first is left as it is (run record 15).
