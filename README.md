@@ -21,12 +21,12 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Cells, top's own logic | 34,000 | 32,297 after the routed ECO (31,760 before it) | `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), flow reports; runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
 | Cells, all levels | plan 185,000 | 278,769 (8 partitions of 30,809 routed, top's 32,297 after the routed ECO) | `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage); runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | routed build signed off at commit 8516659; runs/02_placement.rst, runs/06_partition_routed.rst |
-| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400) | full `signoff run` on the route of the build of commit 4b79214 (size and goals pass), runs/signoff/crumhorn_mshr_4b79214_route.txt |
+| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400; size and goals pass) | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/signoff/crumhorn_mshr.txt |
 | SLVT share, each level | at most 28% | 11.5% partition routed, 10.7% top after the routed ECO (flow reports, fill cells left out) | `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage); runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold | full `signoff run signoff/mshr_bank.toml` in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/signoff/mshr_bank.txt |
 | Setup and hold in every mode, top, extracted | met | met in every mode and corner: setup +13.9 ps at SS, hold +4.9 ps; no pin over the slew limit | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/signoff/crumhorn_mshr.txt |
 | Setup and hold in every mode, flat, extracted | met | setup +13.9 ps at SS (+94.6 ps across a boundary); hold across a partition boundary -5.3 ps at SS and -21.1 ps at FF (func, bist), -17.4 ps at FF in shift | `scripts/flat_timing.sh` in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/flat_timing/, runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` on the working build of commit bec3d7d, runs/15_routed_eco_estimates_and_clock_repairs.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
 | Static IR drop | 3% (2% top, 1% partition) | partition passes in its sign-off; top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` at 141.0 mW (the sign-off check reads 4.23% and 5.29%, see Use) | `make -j2 THREADS=6 signoff` in a clean checkout of commit f5422e4 (brought to f46ee46 before the top's hold stage), runs/signoff/mshr_bank.txt, runs/16_partition_pin_slew_and_extracted_slew_repair.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) and at the partition in the same run (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1 |
