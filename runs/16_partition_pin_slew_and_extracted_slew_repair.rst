@@ -167,3 +167,5 @@ Sign-off
   the responses' paths but not the others'.
 
 ``runs/crumhorn_mshr_route.png`` is the final database of this build.
+
+CI on a clean clone of commit bf18ae8 with an empty HOME (``bash .ci/run``): 9 of 9 steps passed in 626 s.

@@ -1194,3 +1194,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - own checks pass; flat: budgets overrun up to 842.4 ps of 600, hold -5.3 ps across a boundary; 16_partition_pin_slew_and_extracted_slew_repair
+   * - CI on a clean clone, empty HOME (626 s, 9 of 9 steps), commit bf18ae8
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16_partition_pin_slew_and_extracted_slew_repair
