@@ -33,69 +33,145 @@ proc split_long_leaves {max_span group_span min_sinks} {
         set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
         set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
         if {$width + $height <= $max_span} continue
-        # Groups are cut by place, not by count: a new group starts where the next register lies more than
-        # group_span from the current group's first one. Cut into equal counts, the leaf above left a group of 10
-        # registers over 57 um, 83.2 ps of clock slew at TT (run record 15).
-        set axis [expr {$width >= $height ? 0 : 1}]
-        set sorted [lsort -integer -index $axis $sinks]
-        set count [llength $sorted]
-        set span_dbu [expr {$group_span * $dbu}]
-        set chunks {}
-        set chunk {}
-        foreach sink $sorted {
-            if {[llength $chunk] && [lindex $sink $axis] - [lindex $chunk 0 $axis] > $span_dbu} {
-                lappend chunks $chunk
-                set chunk {}
-            }
-            lappend chunk $sink
+        incr copies [split_leaf $net $driver $sinks $group_span]
+    }
+    return $copies
+}
+
+# A leaf's pins cut into groups by place along its longer side, at most group_span um each: a new group starts where
+# the next pin lies more than group_span from the current group's first one. The group nearest the driver stays on
+# it, and each other group gets a copy of the driver at the group's centre, fed from the driver's own input. No level
+# is added, so the pins keep their place in the tree. sinks holds {x y iterm} for each load pin. Returns the number
+# of copies.
+proc split_leaf {net driver sinks group_span} {
+    global rebalance_block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set copies 0
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    # Groups are cut by place, not by count: cut into equal counts, the long leaf of run record 14 left a group of
+    # 10 registers over 57 um, 83.2 ps of clock slew at TT (run record 15).
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set count [llength $sorted]
+    set span_dbu [expr {$group_span * $dbu}]
+    set chunks {}
+    set chunk {}
+    foreach sink $sorted {
+        if {[llength $chunk] && [lindex $sink $axis] - [lindex $chunk 0 $axis] > $span_dbu} {
+            lappend chunks $chunk
+            set chunk {}
         }
-        lappend chunks $chunk
-        set groups [llength $chunks]
-        if {$groups < 2} continue
-        # the group nearest the driver keeps it
-        lassign [$driver getLocation] driver_x driver_y
-        set nearest 0
-        set best ""
-        for {set i 0} {$i < $groups} {incr i} {
-            set chunk [lindex $chunks $i]
-            set cx [expr {[tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]] / double([llength $chunk])}]
-            set cy [expr {[tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]] / double([llength $chunk])}]
-            set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set nearest $i
-            }
+        lappend chunk $sink
+    }
+    lappend chunks $chunk
+    set groups [llength $chunks]
+    if {$groups < 2} {
+        return 0
+    }
+    # the group nearest the driver keeps it
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest 0
+    set best ""
+    for {set i 0} {$i < $groups} {incr i} {
+        set chunk [lindex $chunks $i]
+        set cx [expr {[tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]] / double([llength $chunk])}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]] / double([llength $chunk])}]
+        set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $i
         }
-        set input_net [[$driver findITerm A] getNet]
-        # The leaf and the net before it change their pins, and their wires would no longer reach them: both are
-        # routed again, as the routed ECO does for every net whose pins change.
-        foreach changed [list $net $input_net] {
-            if {[$changed getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed getWire]
-            }
+    }
+    set input_net [[$driver findITerm A] getNet]
+    # The leaf and the net before it change their pins, and their wires would no longer reach them: both are
+    # routed again, as the routed ECO does for every net whose pins change.
+    foreach changed [list $net $input_net] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
         }
-        for {set i 0} {$i < $groups} {incr i} {
-            if {$i == $nearest} continue
-            set chunk [lindex $chunks $i]
-            set cx [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]] / double([llength $chunk]))}]
-            set cy [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]] / double([llength $chunk]))}]
-            set name [$driver getName]_split$i
-            set copy [odb::dbInst_create $rebalance_block [$driver getMaster] $name]
-            $copy setLocation $cx $cy
-            $copy setPlacementStatus PLACED
-            [$copy findITerm A] connect $input_net
-            set copy_net [odb::dbNet_create $rebalance_block [$net getName]_split$i]
-            $copy_net setSigType CLOCK
-            [$copy findITerm Y] connect $copy_net
-            foreach sink $chunk {
-                set iterm [lindex $sink 2]
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            incr copies
+    }
+    for {set i 0} {$i < $groups} {incr i} {
+        if {$i == $nearest} continue
+        set chunk [lindex $chunks $i]
+        set cx [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]] / double([llength $chunk]))}]
+        set cy [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]] / double([llength $chunk]))}]
+        set name [$driver getName]_split$i
+        set copy [odb::dbInst_create $rebalance_block [$driver getMaster] $name]
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $input_net
+        set copy_net [odb::dbNet_create $rebalance_block [$net getName]_split$i]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $chunk {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $copy_net
         }
-        puts [format "clock: leaf %s, %d registers over %.1f by %.1f um, cut into %d groups" [$net getName] $count \
-            $width $height $groups]
+        incr copies
+    }
+    puts [format "clock: leaf %s, %d pins over %.1f by %.1f um, cut into %d groups" [$net getName] $count \
+        $width $height $groups]
+    return $copies
+}
+
+# Slow clock leaves split by place. A leaf of the tree, driven by a buffer, that drives only register clock pins and
+# the tree's dummy loads (clkload*), whose worst load pin slew at any loaded corner on the extracted wires is over
+# slew_limit, has its load pins cut as above, at most group_span each, however many. The trunk and the nets between
+# the tree's levels are left alone: cut in a trial on the route of commit f5422e4, the trunk nets got copies of their
+# drivers (run record 17). On the build of commit f5422e4 a sub-entry leaf of the shared file drove six registers,
+# a valid register and a clock load cell of the tree over 57 by 11 um, with 90 um of its wires on M2 and M3 and 30.6
+# fF in all: 94.2 ps of clock slew at TT against 60 (100.9 ps at SS), where the rule above (at least 12 registers
+# and nothing else) left it whole. The next four leaves, of the same file, read 59.9 down to 53.6 ps at TT and 67.6
+# to 62.9 ps at SS; the arbiter input buffers' leaves, whose slew is their driver's, read 46.8 ps at TT and 60.5 ps at
+# SS (run record 17). A leaf whose pins all lie within group_span is left whole and named. Returns the number of
+# copies.
+proc split_slow_leaves {slew_limit group_span} {
+    global rebalance_block
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set copies 0
+    sta::worst_slack_cmd max
+    foreach net [$rebalance_block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [rebalance_leaf_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set sinks {}
+        set worst 0.0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {!([string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")
+                    && ![string match clkload* [$inst getName]]} {
+                set leaf 0
+                break
+            }
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} {
+                error "split_slow_leaves: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
+        }
+        if {!$leaf || $worst <= $slew_limit || ![llength $sinks]} continue
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        puts [format "clock: leaf %s, %d pins over %.1f by %.1f um, load pin slew %.1f ps" [$net getName] \
+            [llength $sinks] $width $height $worst]
+        if {$width <= $group_span && $height <= $group_span} {
+            puts "clock: leaf [$net getName] lies within $group_span um and is left whole"
+            continue
+        }
+        incr copies [split_leaf $net $driver $sinks $group_span]
     }
     return $copies
 }
@@ -245,4 +321,73 @@ proc move_stacked_leaf_delays {} {
         puts "clock: $chain leaf delays in front of $name moved in front of its [llength $registers] registers"
     }
     return $moved
+}
+
+# Delay buffers in front of a partition's clock pin that arrives late. A partition whose arrival lies more than
+# max_gap after the partitions' median loses the delay buffers directly in front of its pin (those that the clock
+# stage, the hold stage or an ECO put there for it, and nothing else on their nets), nearest the pin first, as long
+# as the delay taken out, from the buffer's input to the pin, stays within the gap and max_gap beyond it. The pin's
+# new net loses its wires and is routed again with the ECO's other changes. On the build of commit f5422e4 the hold
+# stage balanced partition 4 on the global routes (575.1 ps at SS), but on the extracted wires its pin's driver took
+# 101 ps at FF and it read 616.9 ps against 569.4 to 596.1 for the others; in flat timing its registers' mean was
+# 379.8 ps at FF against 343.6 to 359.8, and an input into it missed hold by 21.1 ps there (run record 17).
+# Returns the number of buffers removed.
+proc rebalance_remove_late {means max_gap} {
+    global rebalance_partitions
+    set arrivals [lsort -real [lmap name [dict keys $rebalance_partitions] {lindex [dict get $means $name] 0}]]
+    set count [llength $arrivals]
+    set middle [expr {$count / 2}]
+    set median [expr {$count % 2 ? [lindex $arrivals $middle] \
+        : ([lindex $arrivals [expr {$middle - 1}]] + [lindex $arrivals $middle]) / 2}]
+    set removed 0
+    dict for {name entry} $rebalance_partitions {
+        lassign $entry pin iterm
+        set arrival [lindex [dict get $means $name] 0]
+        set gap [expr {$arrival - $median}]
+        if {$gap <= $max_gap} continue
+        # the chain in front of the pin, nearest first, with the delay each one's removal with those after it takes out
+        set pin_arrival [rebalance_arrival $pin]
+        set chain {}
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [rebalance_leaf_driver $net]
+            if {$driver eq "" || ![regexp "^clkbuf_(\[a-z\]+_)?delay_${name}_\[0-9\]+\$" [$driver getName]]} break
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+            set taken [expr {$pin_arrival - [rebalance_arrival [get_pins [$driver getName]/A]]}]
+            if {$taken > $gap + $max_gap} break
+            lappend chain [list $driver $taken]
+            set net [[$driver findITerm A] getNet]
+        }
+        if {![llength $chain]} {
+            puts [format "rebalance: %s at %.1f ps, %.1f ps after the partitions' median: no delay buffer to take out" \
+                $name [expr {$arrival * 1e12}] [expr {$gap * 1e12}]]
+            continue
+        }
+        foreach link $chain {
+            lassign $link driver taken
+            set input [[$driver findITerm A] getNet]
+            set output [[$driver findITerm Y] getNet]
+            set loads {}
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $driver} {
+                    lappend loads $load
+                }
+            }
+            odb::dbInst_destroy $driver
+            foreach load $loads {
+                $load disconnect
+                $load connect $input
+            }
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        set input [$iterm getNet]
+        if {[$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+        puts [format "rebalance: %s at %.1f ps, %.1f ps after the partitions' median %.1f ps: %d delay buffers taken out (%.1f ps)" \
+            $name [expr {$arrival * 1e12}] [expr {$gap * 1e12}] [expr {$median * 1e12}] [llength $chain] \
+            [expr {[lindex $chain end 1] * 1e12}]]
+    }
+    return $removed
 }
