@@ -62,4 +62,13 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal
 # repair sped up the arbiter's message bank register's fanout, the hold repair then put two buffers behind that
 # register, where it also feeds the shared file's sub-entry gate enables, and after the route that path missed setup
 # by 27.4 ps at SS (run record 14).
+#
+# The partitions' views read hold from a partition's outputs 4.6 to 5.6 ps better than flat timing on the same
+# layout: on the final database of the build of commit f5422e4 at FF, the worst hold from each partition's outputs
+# read 5.0 to 38.9 ps on the views and -0.6 to 33.7 ps flat (run record 17). Their clock-to-output arcs are 222 to
+# 287 ps at FF, so here they take 3% more early derate than the constraints give (0.92 against 0.95), which holds
+# 6.7 to 8.6 ps more for those paths. Only the hold repair sees it: the constraints' derate is set again after it.
+set partition_cells [get_cells -filter "ref_name == $partition_master" *]
+set_timing_derate -early 0.92 -cell_delay $partition_cells
 repair_timing -hold -hold_margin 5 -setup_margin 20
+set_timing_derate -early 0.95 -cell_delay $partition_cells
