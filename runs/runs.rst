@@ -1205,3 +1205,102 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 16_partition_pin_slew_and_extracted_slew_repair
+   * - probes on the final database of run record 16: clock leaves, flat hold by partition, budget paths
+     - ``crumhorn_mshr``
+     - sign-off outputs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - leaf 8 pins over 56.6 by 11.3 um at 94.2 ps (TT); partition 4 only boundary miss; budget paths through BUFx2/BUFx3; 17_slow_clock_leaves_and_partition_balance
+   * - trial of the new ECO clock repairs on the route of run record 16, no routing
+     - ``crumhorn_mshr``
+     - ECO repairs only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - first rule cut 40 clock nets, trunk too; leaf-only rule cut 3 leaves, took 1 buffer in front of partition 4; 17_slow_clock_leaves_and_partition_balance
+   * - ``make -j2 THREADS=6 signoff`` in a clean checkout of commit e59c3db, build folder of record 16: partition sign-off
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     - 0
+     - +2.0
+     -
+     - clean
+     - 30,809
+     - 58.6%
+     - SIGNOFF PASS, 29 checks; 17_slow_clock_leaves_and_partition_balance
+   * - same checkout: partition, ``signoff run --release``
+     - ``mshr_bank``
+     - sign-off, release bars
+     - +52.1
+     - 0
+     - +2.0
+     -
+     - clean
+     - 30,809
+     - 58.6%
+     - SIGNOFF PASS, 29 checks; 17_slow_clock_leaves_and_partition_balance
+   * - same run: routed ECO, three rounds
+     - ``crumhorn_mshr``
+     - routed ECO
+     - +14.0
+     - 0
+     - +5.9
+     -
+     - clean
+     - 32,438
+     - 61.4%
+     - rounds -42.4, -65.3, +14.0 ps; round 1 left 568 markers, round 2 none; 17_slow_clock_leaves_and_partition_balance
+   * - same run: top sign-off
+     - ``crumhorn_mshr``
+     - sign-off
+     - +14.0
+     - 0
+     - +5.9
+     -
+     - clean
+     - 32,438
+     - 61.4%
+     - SIGNOFF OPEN, 28 passed; open: clock slew 62.1 ps at TT (2 pins), drop 'tool:' rows; 17_slow_clock_leaves_and_partition_balance
+   * - same run: four-state, own checks and flat timing
+     - both
+     - own checks
+     - +14.0
+     -
+     - -9.1 (flat, FF)
+     -
+     -
+     -
+     -
+     - own checks pass; flat: hold -2.3 ps at SS and -9.1 ps at FF (-6.0 across a boundary), budgets overrun up to 832.6 ps of 600; 17_slow_clock_leaves_and_partition_balance
+   * - same checkout: top, ``signoff run --release``
+     - ``crumhorn_mshr``
+     - sign-off, release bars
+     - +14.0
+     - 0
+     - +5.9
+     -
+     - clean
+     - 32,438
+     - 61.4%
+     - SIGNOFF FAIL, 28 passed; failed: ir and clocks, the open rows (an open item fails the release bars); 17_slow_clock_leaves_and_partition_balance
+   * - CI on a clean clone, empty HOME (644 s, 9 of 9 steps), commit e59c3db
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17_slow_clock_leaves_and_partition_balance
