@@ -252,3 +252,13 @@ flat and at the top; that has not been tried.
 nets; ``runs/clock/route.txt`` is its clock report (``scripts/clock_report.sh`` on the sign-off SPEF).
 
 CI on a clean clone of commit e59c3db with an empty HOME (``bash .ci/run``): 9 of 9 steps passed in 644 s.
+
+After the run: a slow leaf within 30 um
+---------------------------------------
+
+Two leaves cut in the first round kept groups of 6 pins over 22.4 by 28.1 and 24.9 by 27.3 um, which the later
+rounds left whole, and the second holds the register that reads 62.1 ps at TT at sign-off. ``split_slow_leaves``
+now cuts a slow leaf within 30 um at half that span, and a copy takes a name that no cell or net has yet (a copy
+named as one from an earlier round's cut would not have been made). A scratch session on this run's
+``6_2_drt`` with its SPEF, with the repairs only and no route, found these two leaves (65.8 and 68.7 ps at SS) and cut
+each into 2 groups. It has not been through ``make``; the figures above are from commit e59c3db.

@@ -98,12 +98,18 @@ proc split_leaf {net driver sinks group_span} {
         set chunk [lindex $chunks $i]
         set cx [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 0}]] / double([llength $chunk]))}]
         set cy [expr {round([tcl::mathop::+ {*}[lmap sink $chunk {lindex $sink 1}]] / double([llength $chunk]))}]
-        set name [$driver getName]_split$i
+        # a leaf cut in an earlier round already has copies of these names
+        set suffix $i
+        while {[$rebalance_block findInst [$driver getName]_split$suffix] ne "NULL"
+                || [$rebalance_block findNet [$net getName]_split$suffix] ne "NULL"} {
+            incr suffix $groups
+        }
+        set name [$driver getName]_split$suffix
         set copy [odb::dbInst_create $rebalance_block [$driver getMaster] $name]
         $copy setLocation $cx $cy
         $copy setPlacementStatus PLACED
         [$copy findITerm A] connect $input_net
-        set copy_net [odb::dbNet_create $rebalance_block [$net getName]_split$i]
+        set copy_net [odb::dbNet_create $rebalance_block [$net getName]_split$suffix]
         $copy_net setSigType CLOCK
         [$copy findITerm Y] connect $copy_net
         foreach sink $chunk {
@@ -167,11 +173,18 @@ proc split_slow_leaves {slew_limit group_span} {
         set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
         puts [format "clock: leaf %s, %d pins over %.1f by %.1f um, load pin slew %.1f ps" [$net getName] \
             [llength $sinks] $width $height $worst]
+        # A slow leaf within group_span is cut at half that span: in the make signoff of commit e59c3db, two leaves
+        # cut in the first round kept groups of 6 pins over 22.4 by 28.1 and 24.9 by 27.3 um, left whole by the
+        # second, and one far register of the second read 68.9 ps at SS and 62.1 ps at TT at sign-off (run record 17).
+        set span $group_span
         if {$width <= $group_span && $height <= $group_span} {
-            puts "clock: leaf [$net getName] lies within $group_span um and is left whole"
-            continue
+            set span [expr {$group_span / 2.0}]
+            if {$width <= $span && $height <= $span} {
+                puts "clock: leaf [$net getName] lies within $span um and is left whole"
+                continue
+            }
         }
-        incr copies [split_leaf $net $driver $sinks $group_span]
+        incr copies [split_leaf $net $driver $sinks $span]
     }
     return $copies
 }

@@ -36,7 +36,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- Clock pin slew at TT on the top (run record 17): 62.1 ps against 60 on 2 pins of the shared file's registers behind a sub-entry clock gate (`u_shared_file.entry_sub[163]`). The routed ECO now cuts leaves whose clock pin slew is over 62 ps at SS on the extracted wires (94.2 ps on 3 pins before), but cuts along one side only and keeps the driver's group whole within 30 um; that group still read 68.9 ps at SS at this register. Attempts: cuts by count (run record 14), by place (15) and by extracted slew (17).
+- Clock pin slew at TT on the top (run record 17): 62.1 ps against 60 on 2 pins of the shared file's registers behind a sub-entry clock gate (`u_shared_file.entry_sub[163]`). The routed ECO now cuts leaves whose clock pin slew is over 62 ps at SS on the extracted wires (94.2 ps on 3 pins before), but cuts along one side only and keeps the driver's group whole within 30 um; that group still read 68.9 ps at SS at this register. Attempts: cuts by count (run record 14), by place (15) and by extracted slew (17). The flow now cuts such a leaf at half the span; tried on this run's routed database without routing (run record 17), not yet through `make`.
 - Flat hold (run record 17): -2.3 ps at SS and -9.1 ps at FF on paths from ports to the top's own registers (`l2_rsp_data[8]` to `packet_write`, `scan_in[34]` to the shared file), which the top's own sign-off meets; -6.0 ps at FF across the boundary into partition 4 (func, bist; -3.4 ps in shift). In flat timing the port delays' reference register is chosen among the partitions' registers too, and the partitions arrive 40 to 66 ps before the top's registers at SS and 5 to 23 ps at FF (runs/clock/route.txt). Attempts: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), and the late partition's delay buffers with a hold derate on the partitions' outputs (17: -21.1 to -6.0 ps at FF across a boundary). Bringing the partitions to the top registers' mean was not tried.
 - Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 17): `l2rd_valid` uses up to 832.6 ps of 600 (bank 0), the BIST settings up to 803.2 ps (bank 1), the shared file's broadcast responses up to 759.6 ps (bank 2), scan inputs up to 721.4 ps (bank 7), request addresses and tags up to 613.3 ps of 540 (banks 4, 5). Three attempts before run record 17: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), and the design slew limit that buffers the partitions' inputs (16). The paths, read out in run record 17, meet setup by 94.6 to 428.8 ps and run through small placement buffers (BUFx2, BUFx3) on long nets, and on the request inputs through two hold buffers of the top: no constraint of the flow holds the top's share of a budget, so no repair shortens them.
 - `signoff run --release`: the partition passes; the top fails on its open rows (run record 17).
