@@ -262,3 +262,5 @@ now cuts a slow leaf within 30 um at half that span, and a copy takes a name tha
 named as one from an earlier round's cut would not have been made). A scratch session on this run's
 ``6_2_drt`` with its SPEF, with the repairs only and no route, found these two leaves (65.8 and 68.7 ps at SS) and cut
 each into 2 groups. It has not been through ``make``; the figures above are from commit e59c3db.
+
+CI on a clean clone of commit 7f84434 with an empty HOME (``bash .ci/run``): 9 of 9 steps passed in 724 s.

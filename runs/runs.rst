@@ -1304,3 +1304,25 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 17_slow_clock_leaves_and_partition_balance
+   * - trial of commit 7f84434 (slow leaf within 30 um cut at half the span) on the routed database of the e59c3db build, repairs only, no route
+     - ``crumhorn_mshr``
+     - ECO repairs only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cut the two leaves left whole (65.8 and 68.7 ps at SS) into 2 groups each; 17_slow_clock_leaves_and_partition_balance
+   * - CI on a clean clone, empty HOME (724 s, 9 of 9 steps), commit 7f84434
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17_slow_clock_leaves_and_partition_balance

@@ -12,11 +12,11 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1 |
-| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1 |
-| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1 |
-| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1 |
-| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1 |
+| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 7f84434 |
+| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 7f84434 |
+| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 7f84434 |
+| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 7f84434 |
+| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 7f84434 |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
 | Cells, top's own logic | 34,000 | 32,438 after the routed ECO (31,760 before it) | `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (build folder of run record 16, its unchanged stages kept by their content stamps), `make own-checks`; runs/17_slow_clock_leaves_and_partition_balance.rst |
 | Cells, all levels | plan 185,000 | 278,910 (8 partitions of 30,809 routed, top's 32,438 after the routed ECO) | `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (build folder of run record 16, its unchanged stages kept by their content stamps), `make own-checks`; runs/17_slow_clock_leaves_and_partition_balance.rst |
@@ -29,8 +29,8 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (build folder of run record 16, its unchanged stages kept by their content stamps), runs/17_slow_clock_leaves_and_partition_balance.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
 | Static IR drop | 3% (2% top, 1% partition) | partition passes in its sign-off; top 0.83% on VDD and 1.05% on VSS by `scripts/top_ir.py` at 141.0 mW (the sign-off check reads 4.23% and 5.29%, see Use) | `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (build folder of run record 16, its unchanged stages kept by their content stamps), runs/signoff/mshr_bank.txt, runs/17_slow_clock_leaves_and_partition_balance.rst |
-| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) and at the partition in the same run (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f and `bash .ci/run` on a clean clone at commit 21b4ba1; the full partition run at commit bbdc900, doc/verification.rst |
+| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) and at the partition in the same run (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1; both checks passed again in the full `signoff run` at each level in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (runs/signoff/), which the counts above were not read from |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f and `bash .ci/run` on a clean clone at commit 21b4ba1; the full partition run at commit bbdc900, doc/verification.rst; both checks passed again in the full `signoff run` at each level in `make -j2 THREADS=6 signoff` in a clean checkout of commit e59c3db (runs/signoff/), which the counts above were not read from |
 
 Figures from the bench come from `signoff run` at the top. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty, or from `signoff run` where the run says so. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
 
@@ -62,7 +62,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
-- Test command: `bash .ci/run` (644 s, 9 of 9 steps passing, on a clean clone with an empty HOME at commit e59c3db). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks and `signoff run --early` at the partition. Mutants run at the top only, where the draw covers the partition's modules too.
+- Test command: `bash .ci/run` (724 s, 9 of 9 steps passing, on a clean clone with an empty HOME at commit 7f84434; 644 s at e59c3db). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks and `signoff run --early` at the partition. Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says). With `make -j2` the partition's sign-off (`make mshr_bank-signoff`) runs beside the top's stages; the top's sign-off takes `SIGNOFF_JOBS` jobs (12). In the run of record 16 the partition took 82 minutes to its views, the top's detailed route 40 and its three ECO rounds 1 h 58 min, on 6 threads; in that of record 17 the three ECO rounds took 1 h 58 min and the top's sign-off 41 minutes.
 - `make handoff`: for each level from its final database, GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, undriven ports, the final SPEF), the netlist, SPEF and a stand-alone SDC for each mode, under `build/handoff/`; the die's pin order is generated again by `scripts/pin_order.tcl` and compared with `doc/pin_order.csv`. The integration notes are in `doc/integration.rst`.
 - `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl` and the clock repairs in `flow/crumhorn_mshr/clock_repair.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before, and the constraints after them. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, takes delay buffers out in front of a partition's clock pin that arrives more than 15 ps after the partitions' median, moves leaf delays stacked on an inner clock buffer in front of its own registers, gives a long register leaf or a leaf whose clock pin slew is over 62 ps at SS copies of its driver, and delays a port register clocked more than 30 ps before the registers' mean; then it repairs slew (on the extracted wires), capacitance, setup and hold (the partitions' clock-to-output arcs at 0.92 early derate in the hold repair), timing the nets it changes on placement estimates, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally; the final stage fills and extracts `6_2_drt.odb` (run records 12, 14 to 17).
