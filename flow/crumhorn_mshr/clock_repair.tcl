@@ -336,71 +336,141 @@ proc move_stacked_leaf_delays {} {
     return $moved
 }
 
-# Delay buffers in front of a partition's clock pin that arrives late. A partition whose arrival lies more than
-# max_gap after the partitions' median loses the delay buffers directly in front of its pin (those that the clock
-# stage, the hold stage or an ECO put there for it, and nothing else on their nets), nearest the pin first, as long
-# as the delay taken out, from the buffer's input to the pin, stays within the gap and max_gap beyond it. The pin's
-# new net loses its wires and is routed again with the ECO's other changes. On the build of commit f5422e4 the hold
-# stage balanced partition 4 on the global routes (575.1 ps at SS), but on the extracted wires its pin's driver took
-# 101 ps at FF and it read 616.9 ps against 569.4 to 596.1 for the others; in flat timing its registers' mean was
-# 379.8 ps at FF against 343.6 to 359.8, and an input into it missed hold by 21.1 ps there (run record 17).
-# Returns the number of buffers removed.
-proc rebalance_remove_late {means max_gap} {
-    global rebalance_partitions
-    set arrivals [lsort -real [lmap name [dict keys $rebalance_partitions] {lindex [dict get $means $name] 0}]]
-    set count [llength $arrivals]
-    set middle [expr {$count / 2}]
-    set median [expr {$count % 2 ? [lindex $arrivals $middle] \
-        : ([lindex $arrivals [expr {$middle - 1}]] + [lindex $arrivals $middle]) / 2}]
+# Partitions brought to the top's registers at both corners. A partition's registers arrive at its clock pin's
+# arrival plus the mean of the rising min_clock_tree_path and max_clock_tree_path of pin clk in its view for that
+# corner (as scripts/clock_report.tcl takes them); the top's registers at their mean, late at SS and early at FF.
+# On the final database of commit e59c3db the partitions read 40.3 to 65.6 ps before the top's registers at SS and
+# 5.0 to 23.4 ps before them at FF (run record 17). Flat timing takes the port delays from the mean of every
+# register, the partitions' for the most part, and the top's own sign-off from the top's registers; with the
+# partitions that far apart from them, the paths from the ports into the top's registers missed hold in flat timing
+# by 2.3 ps at SS and 9.1 ps at FF while the top's sign-off met them. One BUFx4 in front of a partition's pin adds
+# about 25.5 ps at SS and 13.0 ps at FF (a trial on the detailed route of commit e59c3db), so the corners cannot both
+# be met exactly: the count follows FF, where a partition clocked after the top's registers costs hold on every
+# path from the top into it. Each partition takes the most delay buffers (up to max_add), or loses the fewest of the
+# delay buffers directly in front of its pin (those that the clock stage, the hold stage or an ECO put there, nearest
+# the pin first), that leave it no more than late_ff after the top's registers' mean at FF. On the detailed route of
+# commit e59c3db this added one buffer in front of six partitions, none in front of partition 5 and took one out in
+# front of partition 4: -17.7 to -29.8 ps at SS and -7.7 to +2.6 ps at FF on the trial's estimates, from -4.3 to
+# -51.4 and -20.7 to +15.6. This takes the place of a removal against the partitions' median alone: on the build of
+# commit f5422e4 partition 4 read 616.9 ps at SS against 569.4 to 596.1 for the others, its registers' mean in flat
+# timing was 379.8 ps at FF against 343.6 to 359.8, and an input into it missed hold by 21.1 ps there; one buffer
+# out in front of it (commit b74f190) left the partitions 40.3 to 65.6 ps before the top's registers at SS (run
+# record 17). Returns the numbers of buffers added and removed.
+proc partition_rising_insertion {corner} {
+    global block_liberty
+    set file [open [lindex $block_liberty($corner) 0]]
+    set text [read $file]
+    close $file
+    if {![regexp {pin\("clk"\).*?min_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\)} \
+            $text -> early late]} {
+        error "balance: no rising clock tree paths on pin clk in [lindex $block_liberty($corner) 0]"
+    }
+    return [expr {($early + $late) / 2e12}]
+}
+proc balance_early_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
+    return [expr {$path eq "NULL" ? "" : [$path arrival]}]
+}
+proc balance_offsets {} {
+    global rebalance_registers rebalance_partitions
+    sta::worst_slack_cmd max
+    set late {}
+    set early {}
+    foreach entry $rebalance_registers {
+        set pin [lindex $entry 0]
+        if {[set arrival [rebalance_arrival $pin]] ne ""} {
+            lappend late $arrival
+        }
+        if {[set arrival [balance_early_arrival $pin]] ne ""} {
+            lappend early $arrival
+        }
+    }
+    set mean_ss [rebalance_mean $late]
+    set mean_ff [rebalance_mean $early]
+    set insertion_ss [partition_rising_insertion SS]
+    set insertion_ff [partition_rising_insertion FF]
+    set offsets {}
+    dict for {name entry} $rebalance_partitions {
+        set pin [lindex $entry 0]
+        set late_pin [rebalance_arrival $pin]
+        set early_pin [balance_early_arrival $pin]
+        if {$late_pin eq "" || $early_pin eq ""} {
+            error "balance: no clock arrival at the clock pin of $name"
+        }
+        dict set offsets $name [list [expr {$late_pin + $insertion_ss - $mean_ss}] \
+            [expr {$early_pin + $insertion_ff - $mean_ff}]]
+    }
+    return [list $offsets $mean_ss $mean_ff]
+}
+proc balance_print {stage offsets mean_ss mean_ff} {
+    set line [format "balance: %s, from the top registers' mean %.1f ps at SS and %.1f ps at FF:" $stage \
+        [expr {$mean_ss * 1e12}] [expr {$mean_ff * 1e12}]]
+    dict for {name offset} $offsets {
+        append line [format " %s %+.1f/%+.1f" $name [expr {[lindex $offset 0] * 1e12}] [expr {[lindex $offset 1] * 1e12}]]
+    }
+    puts $line
+}
+proc balance_partitions {late_ff step_ff max_add} {
+    global rebalance_partitions rebalance_block
+    lassign [balance_offsets] offsets mean_ss mean_ff
+    balance_print "before" $offsets $mean_ss $mean_ff
+    set added 0
     set removed 0
     dict for {name entry} $rebalance_partitions {
         lassign $entry pin iterm
-        set arrival [lindex [dict get $means $name] 0]
-        set gap [expr {$arrival - $median}]
-        if {$gap <= $max_gap} continue
-        # the chain in front of the pin, nearest first, with the delay each one's removal with those after it takes out
-        set pin_arrival [rebalance_arrival $pin]
-        set chain {}
-        set net [$iterm getNet]
-        while {$net ne "NULL"} {
-            set driver [rebalance_leaf_driver $net]
-            if {$driver eq "" || ![regexp "^clkbuf_(\[a-z\]+_)?delay_${name}_\[0-9\]+\$" [$driver getName]]} break
-            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
-            set taken [expr {$pin_arrival - [rebalance_arrival [get_pins [$driver getName]/A]]}]
-            if {$taken > $gap + $max_gap} break
-            lappend chain [list $driver $taken]
-            set net [[$driver findITerm A] getNet]
+        set offset_ff [lindex [dict get $offsets $name] 1]
+        set count [expr {int(floor(($late_ff - $offset_ff) / $step_ff))}]
+        if {$count > $max_add} {
+            set count $max_add
         }
-        if {![llength $chain]} {
-            puts [format "rebalance: %s at %.1f ps, %.1f ps after the partitions' median: no delay buffer to take out" \
-                $name [expr {$arrival * 1e12}] [expr {$gap * 1e12}]]
-            continue
-        }
-        foreach link $chain {
-            lassign $link driver taken
-            set input [[$driver findITerm A] getNet]
-            set output [[$driver findITerm Y] getNet]
-            set loads {}
-            foreach load [$output getITerms] {
-                if {[$load getInst] ne $driver} {
-                    lappend loads $load
+        if {$count > 0} {
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                    -buffer_name clkbuf_eco_delay_${name}_[incr ::rebalance_added] -net_name clknet_eco_delay_$name
+                incr added
+            }
+        } elseif {$count < 0} {
+            # the delay buffers directly in front of the pin, nearest first
+            set chain {}
+            set net [$iterm getNet]
+            while {$net ne "NULL" && [llength $chain] < -$count} {
+                set driver [rebalance_leaf_driver $net]
+                if {$driver eq "" || ![regexp "^clkbuf_(\[a-z\]+_)?delay_${name}_\[0-9\]+\$" [$driver getName]]} break
+                if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+                lappend chain $driver
+                set net [[$driver findITerm A] getNet]
+            }
+            foreach driver $chain {
+                set input [[$driver findITerm A] getNet]
+                set output [[$driver findITerm Y] getNet]
+                set loads {}
+                foreach load [$output getITerms] {
+                    if {[$load getInst] ne $driver} {
+                        lappend loads $load
+                    }
                 }
+                odb::dbInst_destroy $driver
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $input
+                }
+                odb::dbNet_destroy $output
+                incr removed
             }
-            odb::dbInst_destroy $driver
-            foreach load $loads {
-                $load disconnect
-                $load connect $input
+            if {[llength $chain] && [[$iterm getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$iterm getNet] getWire]
             }
-            odb::dbNet_destroy $output
-            incr removed
+            if {[llength $chain] < -$count} {
+                puts "balance: $name wants [expr {-$count}] delay buffers out, [llength $chain] found in front of its pin"
+            }
         }
-        set input [$iterm getNet]
-        if {[$input getWire] ne "NULL"} {
-            odb::dbWire_destroy [$input getWire]
-        }
-        puts [format "rebalance: %s at %.1f ps, %.1f ps after the partitions' median %.1f ps: %d delay buffers taken out (%.1f ps)" \
-            $name [expr {$arrival * 1e12}] [expr {$gap * 1e12}] [expr {$median * 1e12}] [llength $chain] \
-            [expr {[lindex $chain end 1] * 1e12}]]
     }
-    return $removed
+    foreach net [$rebalance_block getNets] {
+        if {[string match clknet_eco_delay_partition* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    lassign [balance_offsets] offsets mean_ss mean_ff
+    balance_print "after $added added and $removed removed" $offsets $mean_ss $mean_ff
+    return [list $added $removed]
 }

@@ -4,8 +4,8 @@
 # east tap on the global routes (594.0 ps at SS), but on the extracted wires its request address registers were
 # clocked about 80 ps before the top's mean, against which the port delays count, and the path from l2_req_ready
 # missed setup by 22.5 ps (run record 13). A tap whose registers' mean arrival at SS lies more than 30 ps before the
-# top registers' mean gets delay buffers in front of it up to that mean; the partitions keep their offsets, which
-# flat timing judges. Later rounds find nothing left to do unless the round before moved a tap again.
+# top registers' mean gets delay buffers in front of it up to that mean; the partitions are balanced below. Later
+# rounds find nothing left to do unless the round before moved a tap again.
 source $flow_dir/$design/clock_balance.tcl
 set rebalance_added 0
 lassign [rebalance_means extracted] means register_mean
@@ -22,26 +22,26 @@ if {[llength $early_taps]} {
     puts "eco: [rebalance_insert $means $early_taps $register_mean 30e-12 eco] delay buffers in front of $early_taps"
 }
 
-# Clock leaves, late partitions and port registers on the extracted wires: a partition clocked late loses delay
-# buffers in front of its pin, leaf delays stacked on an inner buffer move to its own registers, a long register leaf
-# or a slow leaf gets copies of its driver, and a port register clocked early gets delay buffers (clock_repair.tcl).
+# Clock leaves, partitions and port registers on the extracted wires: a partition gains or loses delay buffers in
+# front of its pin toward the top's registers, leaf delays stacked on an inner buffer move to its own registers, a
+# long register leaf or a slow leaf gets copies of its driver, and a port register clocked early gets delay buffers
+# (clock_repair.tcl).
 # Later rounds find nothing left to do. The copies and buffers are legalized with the repairs' cells after this
 # script.
 source $flow_dir/$design/clock_repair.tcl
 if {![llength $early_taps]} {
     detailed_placement
 }
-# A partition more than 15 ps after the partitions' median on these wires loses delay buffers in front of its clock
-# pin. The partitions are not brought to the top registers' mean: flat timing judges them, where the port delays'
-# reference is the mean of every register, the partitions' for the most part.
-set late_removed [rebalance_remove_late $means 15e-12]
+# Each partition is brought to the top's registers, at FF up to 3 ps after their mean, by delay buffers in front of
+# its clock pin, 13 ps each at FF, at most 3 added (clock_repair.tcl).
+lassign [balance_partitions 3e-12 13e-12 3] partition_added partition_removed
 set moved_chains [move_stacked_leaf_delays]
 set leaf_copies [split_long_leaves 60 30 12]
 # 62 ps at SS on the extracted wires took the five slowest leaves at TT (94.2 to 53.6 ps against the limit of 60)
 # and none of the driver-limited ones (run record 17).
 incr leaf_copies [split_slow_leaves 62 30]
 set port_delays [delay_early_port_registers 30e-12]
-puts "eco: $late_removed delay buffers taken out in front of late partitions, $moved_chains leaf delay chains moved,\
+puts "eco: $partition_added delay buffers added and $partition_removed taken out in front of partitions, $moved_chains leaf delay chains moved,\
     $leaf_copies leaf driver copies, $port_delays delay buffers in front of port registers"
 
 # Slew on the extracted wires, which repair_design does not read (slew_repair.tcl): loads over 85% of the 320 ps
