@@ -343,19 +343,21 @@ proc move_stacked_leaf_delays {} {
 # 5.0 to 23.4 ps before them at FF (run record 17). Flat timing takes the port delays from the mean of every
 # register, the partitions' for the most part, and the top's own sign-off from the top's registers; with the
 # partitions that far apart from them, the paths from the ports into the top's registers missed hold in flat timing
-# by 2.3 ps at SS and 9.1 ps at FF while the top's sign-off met them. One BUFx4 in front of a partition's pin adds
-# about 25.5 ps at SS and 13.0 ps at FF (a trial on the detailed route of commit e59c3db), so the corners cannot both
-# be met exactly: the count follows FF, where a partition clocked after the top's registers costs hold on every
-# path from the top into it. Each partition takes the most delay buffers (up to max_add), or loses the fewest of the
-# delay buffers directly in front of its pin (those that the clock stage, the hold stage or an ECO put there, nearest
-# the pin first), that leave it no more than late_ff after the top's registers' mean at FF. On the detailed route of
-# commit e59c3db this added one buffer in front of six partitions, none in front of partition 5 and took one out in
-# front of partition 4: -17.7 to -29.8 ps at SS and -7.7 to +2.6 ps at FF on the trial's estimates, from -4.3 to
-# -51.4 and -20.7 to +15.6. This takes the place of a removal against the partitions' median alone: on the build of
-# commit f5422e4 partition 4 read 616.9 ps at SS against 569.4 to 596.1 for the others, its registers' mean in flat
-# timing was 379.8 ps at FF against 343.6 to 359.8, and an input into it missed hold by 21.1 ps there; one buffer
-# out in front of it (commit b74f190) left the partitions 40.3 to 65.6 ps before the top's registers at SS (run
-# record 17). Returns the numbers of buffers added and removed.
+# by 2.3 ps at SS and 9.1 ps at FF while the top's sign-off met them. The partitions' registers lie about 2.4 to 2.9
+# times as far before the top's at SS as at FF, and no one delay cell has that ratio: in front of a partition's pin on
+# the detailed route of commit e59c3db, BUFx4_ASAP7_75t_L added 25.6 ps at SS and 13.1 ps at FF (1.96),
+# BUFx2_ASAP7_75t_L 2.14, BUFx4_ASAP7_75t_R 2.22, BUFx2_ASAP7_75t_R 37.9 and 15.8 ps (2.39), and the
+# platform's HB1xp67_ASAP7_75t_R, which the repairs may not use, 2.51. Each partition therefore takes the choice of
+# up to max_each of each of the two cells, or of taking out delay buffers directly in front of its pin (those that
+# the clock stage, the hold stage or an ECO put there, nearest the pin first), whose expected offsets from the cells'
+# delays come nearest the top's registers at both corners while leaving it no more than late_ff after them at FF,
+# where a partition clocked late costs hold on every path from the top into it; of equal choices, the fewest cells.
+# In a trial of the ECO's repairs without routing on the detailed route of commit e59c3db at a late_ff of 8 ps,
+# after the taps' delay buffers, the partitions went from -65.7 to -18.6 ps at SS and -28.3 to +8.0 ps at FF to -2.6
+# to +5.7 ps at SS and +0.6 to +6.9 ps at FF, but partition 4 (-18.6/+8.0, just over 8 ps) lost a buffer and read
+# -45.4/-6.0; the hold repair added 83 buffers (run record 18). At 10 ps it keeps that buffer. Before, a removal against the partitions' median alone (commit b74f190)
+# left them 40.3 to 65.6 ps before the top's registers at SS on the build of commit e59c3db, and the FF-only count
+# of commit 04019e7 -11.6 to -45.4 ps. Returns the numbers of cells added and removed.
 proc partition_rising_insertion {corner} {
     global block_liberty
     set file [open [lindex $block_liberty($corner) 0]]
@@ -410,7 +412,7 @@ proc balance_print {stage offsets mean_ss mean_ff} {
     }
     puts $line
 }
-proc balance_partitions {late_ff step_ff max_add} {
+proc balance_partitions {late_ff cells max_each} {
     global rebalance_partitions rebalance_block
     lassign [balance_offsets] offsets mean_ss mean_ff
     balance_print "before" $offsets $mean_ss $mean_ff
@@ -418,28 +420,68 @@ proc balance_partitions {late_ff step_ff max_add} {
     set removed 0
     dict for {name entry} $rebalance_partitions {
         lassign $entry pin iterm
-        set offset_ff [lindex [dict get $offsets $name] 1]
-        set count [expr {int(floor(($late_ff - $offset_ff) / $step_ff))}]
-        if {$count > $max_add} {
-            set count $max_add
+        lassign [dict get $offsets $name] offset_ss offset_ff
+        # the delay buffers directly in front of the pin, nearest first, with the delays at SS and FF that taking
+        # out each one with those before it removes: a buffer of the second cell counts that cell's delays, any
+        # other the first's
+        lassign [lindex $cells 0] first_cell first_ss first_ff
+        lassign [lindex $cells 1] second_cell second_ss second_ff
+        set chain {}
+        set taken [list {0 0}]
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [rebalance_leaf_driver $net]
+            if {$driver eq "" || ![regexp "^clkbuf_(\[a-z\]+_)?delay_${name}_\[0-9\]+\$" [$driver getName]]} break
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+            lappend chain $driver
+            lassign [lindex $taken end] taken_ss taken_ff
+            if {[[$driver getMaster] getName] eq $second_cell} {
+                lappend taken [list [expr {$taken_ss + $second_ss}] [expr {$taken_ff + $second_ff}]]
+            } else {
+                lappend taken [list [expr {$taken_ss + $first_ss}] [expr {$taken_ff + $first_ff}]]
+            }
+            set net [[$driver findITerm A] getNet]
         }
-        if {$count > 0} {
-            for {set i 0} {$i < $count} {incr i} {
-                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        # every choice of up to max_each of each cell, or of taking out buffers of the chain: the one with the
+        # smallest offset at either corner that leaves the partition at most late_ff after the top's registers at
+        # FF, and of those the fewest cells
+        set best {}
+        for {set out 0} {$out <= [llength $chain]} {incr out} {
+            for {set first 0} {$first <= ($out ? 0 : $max_each)} {incr first} {
+                for {set second 0} {$second <= ($out ? 0 : $max_each)} {incr second} {
+                    lassign [lindex $taken $out] taken_ss taken_ff
+                    set ss [expr {$offset_ss + $first * $first_ss + $second * $second_ss - $taken_ss}]
+                    set ff [expr {$offset_ff + $first * $first_ff + $second * $second_ff - $taken_ff}]
+                    if {$ff > $late_ff} continue
+                    set cost [expr {max(abs($ss), abs($ff))}]
+                    set count [expr {$first + $second + $out}]
+                    if {![llength $best] || $cost < [lindex $best 0] - 0.5e-12 ||
+                            (abs($cost - [lindex $best 0]) <= 0.5e-12 && $count < [lindex $best 1])} {
+                        set best [list $cost $count $first $second $out $ss $ff]
+                    }
+                }
+            }
+        }
+        if {![llength $best]} {
+            puts [format "balance: %s at %+.1f ps at FF, no choice leaves it within %.1f ps" $name \
+                [expr {$offset_ff * 1e12}] [expr {$late_ff * 1e12}]]
+            continue
+        }
+        lassign $best cost count first second out ss ff
+        if {$count} {
+            puts [format "balance: %s %+.1f/%+.1f ps: %d %s, %d %s, %d taken out, expected %+.1f/%+.1f ps" $name \
+                [expr {$offset_ss * 1e12}] [expr {$offset_ff * 1e12}] $first $first_cell $second $second_cell $out \
+                [expr {$ss * 1e12}] [expr {$ff * 1e12}]]
+        }
+        foreach {cell number} [list $first_cell $first $second_cell $second] {
+            for {set i 0} {$i < $number} {incr i} {
+                insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
                     -buffer_name clkbuf_eco_delay_${name}_[incr ::rebalance_added] -net_name clknet_eco_delay_$name
                 incr added
             }
-        } elseif {$count < 0} {
-            # the delay buffers directly in front of the pin, nearest first
-            set chain {}
-            set net [$iterm getNet]
-            while {$net ne "NULL" && [llength $chain] < -$count} {
-                set driver [rebalance_leaf_driver $net]
-                if {$driver eq "" || ![regexp "^clkbuf_(\[a-z\]+_)?delay_${name}_\[0-9\]+\$" [$driver getName]]} break
-                if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
-                lappend chain $driver
-                set net [[$driver findITerm A] getNet]
-            }
+        }
+        if {$out} {
+            set chain [lrange $chain 0 [expr {$out - 1}]]
             foreach driver $chain {
                 set input [[$driver findITerm A] getNet]
                 set output [[$driver findITerm Y] getNet]
@@ -459,9 +501,6 @@ proc balance_partitions {late_ff step_ff max_add} {
             }
             if {[llength $chain] && [[$iterm getNet] getWire] ne "NULL"} {
                 odb::dbWire_destroy [[$iterm getNet] getWire]
-            }
-            if {[llength $chain] < -$count} {
-                puts "balance: $name wants [expr {-$count}] delay buffers out, [llength $chain] found in front of its pin"
             }
         }
     }

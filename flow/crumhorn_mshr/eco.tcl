@@ -32,9 +32,14 @@ source $flow_dir/$design/clock_repair.tcl
 if {![llength $early_taps]} {
     detailed_placement
 }
-# Each partition is brought to the top's registers, at FF up to 3 ps after their mean, by delay buffers in front of
-# its clock pin, 13 ps each at FF, at most 3 added (clock_repair.tcl).
-lassign [balance_partitions 3e-12 13e-12 3] partition_added partition_removed
+# Each partition is brought to the top's registers at both corners, at FF at most 10 ps after their mean, by up to
+# three each of two delay cells in front of its clock pin, or by taking out delay buffers there (clock_repair.tcl).
+# In front of a partition's pin on the detailed route of commit e59c3db, a BUFx4_ASAP7_75t_L added 25.6 ps at SS
+# and 13.1 ps at FF, and a BUFx2_ASAP7_75t_R 37.9 and 15.8 ps (run record 18). At 10 ps after the top's registers
+# at FF, an input from a port keeps 10.9 ps of hold besides its wire: the request inputs' hold arcs are at most
+# 126.0 ps at FF, against 154.9 ps of the partition's insertion delay and 8 ps of uncertainty.
+lassign [balance_partitions 10e-12 {{BUFx4_ASAP7_75t_L 25.6e-12 13.1e-12} {BUFx2_ASAP7_75t_R 37.9e-12 15.8e-12}} 3] \
+    partition_added partition_removed
 set moved_chains [move_stacked_leaf_delays]
 set leaf_copies [split_long_leaves 60 30 12]
 # 62 ps at SS on the extracted wires took the five slowest leaves at TT (94.2 to 53.6 ps against the limit of 60)
