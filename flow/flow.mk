@@ -86,6 +86,15 @@ $(BUILD_ROOT)/mshr_bank/views/mshr_bank_%.lib: $(BUILD_ROOT)/mshr_bank/$(VIEW_SO
 
 $(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef: $(BUILD_ROOT)/mshr_bank/views/mshr_bank_SS.lib
 
+# The partition's slow view with its port arcs held to the port budgets, scan ports left out, for the top's placement,
+# clock, global-route and hold stages (scripts/budget_view.py, flow/top.mk), at the period and setup uncertainty of
+# the top's constraints.
+$(BUILD_ROOT)/mshr_bank/views/budget_SS.stamp: FORCE
+	$(call content_stamp,scripts/budget_view.py)
+
+$(BUILD_ROOT)/mshr_bank/views/budget_SS.lib: $(BUILD_ROOT)/mshr_bank/views/mshr_bank_SS.lib $(BUILD_ROOT)/mshr_bank/views/budget_SS.stamp
+	python3 scripts/budget_view.py $< $@ 1250 40 'scan_(in|out)'
+
 .PHONY: mshr_bank-views
 mshr_bank-views: $(foreach corner,SS TT FF,$(BUILD_ROOT)/mshr_bank/views/mshr_bank_$(corner).lib) $(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef
 
@@ -113,7 +122,8 @@ ci-flow:
 	$(MAKE) BUILD_ROOT=build/ci mshr_bank-check
 
 # the top, with the partition's views as a hardened block
-PARTITION_VIEWS = $(foreach corner,SS TT FF,$(BUILD_ROOT)/mshr_bank/views/mshr_bank_$(corner).lib) $(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef
+PARTITION_VIEWS = $(foreach corner,SS TT FF,$(BUILD_ROOT)/mshr_bank/views/mshr_bank_$(corner).lib) $(BUILD_ROOT)/mshr_bank/views/mshr_bank.lef \
+	$(BUILD_ROOT)/mshr_bank/views/budget_SS.lib
 $(eval $(call level_rules,crumhorn_mshr,))
 $(BUILD_ROOT)/crumhorn_mshr/2_floorplan.odb: $(PARTITION_VIEWS)
 

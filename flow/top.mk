@@ -1,6 +1,22 @@
 PYTHON_EXE ?= python3
 TOP_DIR = $(BUILD_ROOT)/crumhorn_mshr
 
+# The top's placement, clock, global-route and hold stages read the partition's slow view with its port arcs held to
+# the port budgets (scripts/budget_view.py), so that their repairs time the top's share of each boundary path against
+# its budget: an input must reach the partition's pin by its registers' mean arrival plus the budget, and an output
+# leaves the top the budget from that mean. The scan ports keep their own arcs: the top's 500 ps port delays and the
+# route across the die leave their budgets out of reach (bank 0's scan_out 235.4 ps over without the view), and
+# held to them they took the repairs' effort, the real setup at the end of the hold stage reading -43.5 ps against
+# -17.0 without them. From the scan netlist of commit e59c3db to the end of the hold stage, on placement estimates at
+# SS with the partition's own views, this left no pin over budget on the L2 read, BIST and shared-file response
+# ports, where the stages without the view had left l2rd_valid 315.3 ps over (bank 1) and the BIST write mask 90.1;
+# the real setup read -17.0 ps (+24.3 without the view), and the hold stage's own hold -16.0 ps at its margin. The
+# banks' request, load and fill ports stay up to 100.9 ps over (75.8 without), in step with how far each partition's
+# registers are clocked from the top's, which the routed ECO balances (run record 18). The routed ECO, the final
+# stage, sign-off and the hand-off read the partition's own views.
+TOP_BUDGET_STAGES = 5_1_gplace 5_place 6_cts 6_1_grt 6_1_hold
+$(foreach stage,$(TOP_BUDGET_STAGES),$(TOP_DIR)/$(stage).odb): export PARTITION_BUDGET_VIEW = $(BUILD_ROOT)/mshr_bank/views/budget_SS.lib
+
 # back-end stages of the top, each stamped with its own settings
 $(TOP_DIR)/6_cts.stamp: FORCE
 	$(call content_stamp,flow/lib/cts.tcl flow/crumhorn_mshr/clock.tcl $(call level_files,crumhorn_mshr))

@@ -15,8 +15,14 @@ if {[info exists ::env(PARTITION_VIEW_DIR)]} {
     set partition_views $::env(PARTITION_VIEW_DIR)
 }
 lappend block_lefs $partition_views/mshr_bank.lef
+# The stages that make names in flow/top.mk read the partition's slow view with its port arcs held to the port
+# budgets (scripts/budget_view.py) in place of its own.
 foreach corner $corners {
-    lappend block_liberty($corner) $partition_views/mshr_bank_$corner.lib
+    if {$corner eq "SS" && [info exists ::env(PARTITION_BUDGET_VIEW)]} {
+        lappend block_liberty($corner) $::env(PARTITION_BUDGET_VIEW)
+    } else {
+        lappend block_liberty($corner) $partition_views/mshr_bank_$corner.lib
+    }
 }
 
 # floorplan
