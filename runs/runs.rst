@@ -1326,3 +1326,69 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 17_slow_clock_leaves_and_partition_balance
+   * - trial of the partitions' balance on the detailed route of the e59c3db build, ECO repairs only, no route (one BUFx4 per partition: 226 hold buffers against 224; FF-only count of commit 04019e7: 65; two-cell mix of commit b5f75d3 at 8 ps: 83)
+     - ``crumhorn_mshr``
+     - ECO repairs only
+     - +7.6 (mix)
+     -
+     - +5.0 (mix)
+     -
+     -
+     -
+     -
+     - partitions -2.6 to +5.7 ps at SS and +0.6 to +6.9 at FF from the top's registers (partition 4 -45.4/-6.0), from -65.7 to -18.6 and -28.3 to +8.0; 18_partition_balance_at_both_corners_and_budget_views
+   * - ``make -j2 THREADS=6 signoff`` at commit 04019e7, stopped in the first ECO round's detailed route
+     - ``crumhorn_mshr``
+     - routed ECO round 1 (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - partitions -45.4 to -11.6 ps at SS and -9.3 to +2.4 at FF after the round's balance; 18_partition_balance_at_both_corners_and_budget_views
+   * - trial: top from the e59c3db scan netlist to global route with the budget view (scan ports held too)
+     - ``crumhorn_mshr``
+     - global route
+     - -281.6 on the budget view; -39.5 to -58.3 on the own view, placement estimates
+     - -173,811.0 (budget view)
+     - -64.9
+     -
+     -
+     - 29,966
+     - 61.3%
+     - L2 read, BIST and shared-file response ports none over budget (l2rd_valid was +390.9); 18_partition_balance_at_both_corners_and_budget_views
+   * - trial: the same to the hold stage, budget view with scan ports
+     - ``crumhorn_mshr``
+     - hold stage
+     - -43.5 on the own view (+24.3 without the budget view)
+     -
+     - +8.2
+     -
+     -
+     - 31,249
+     - 61.4%
+     - scan_out up to +223.0 over; 18_partition_balance_at_both_corners_and_budget_views
+   * - trial: the same to the hold stage, budget view without scan ports (as committed in a27ef5d)
+     - ``crumhorn_mshr``
+     - hold stage
+     - -17.0 on the own view
+     -
+     - -16.0
+     -
+     -
+     - 31,132
+     - 61.5%
+     - SLVT 19.5%; bank outputs up to +100.9 over with the clock offsets; 18_partition_balance_at_both_corners_and_budget_views
+   * - CI on a clean clone, empty HOME (738 s, 9 of 9 steps), commit a27ef5d
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18_partition_balance_at_both_corners_and_budget_views
