@@ -154,4 +154,155 @@ What the figures show:
 make signoff in a clean checkout of commit b5f75d3
 --------------------------------------------------
 
-RESULTS
+``make -j2 THREADS=6 signoff`` in a clean clone of commit b5f75d3, whose build folder began as a copy of the one of
+run record 17: the stages whose inputs were unchanged kept their databases by their content stamps (the partition,
+and the top up to its detailed route), and the routed ECO and every stage after it ran again (19:26 to 21:39 for the
+three rounds). Commit b5f75d3 changes only the ECO's scripts; the budget view of commit a27ef5d came later and is
+not in this build.
+
+.. list-table:: Routed ECO rounds, flow reports at SS (hold at FF) on each round's extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Repairs read (ps)
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Cells
+   * - 1
+     - 25 delay buffers in front of 11 taps; the partitions from -65.7 to -18.6 ps at SS and -28.3 to +8.0 ps at FF
+       to -2.6 to +5.7 and +0.6 to +8.0 ps (a BUFx4_ASAP7_75t_L and a BUFx2_ASAP7_75t_R in front of partitions 0 to
+       3, 6 and 7, a BUFx2_ASAP7_75t_R in front of partition 5, partition 4 left at -18.6/+8.0); 1 leaf delay chain
+       moved, 3 slow leaves cut, 4 delay buffers in front of the ``rst_n`` register; 297 slew buffers; 27 setup
+       endpoints (7 buffers), 75 hold endpoints (88 buffers). The detailed route stopped once with DRT-1231 on the
+       scan enable pin of ``u_shared_file.entry_sub[1166]``, was run again by the retry, and ended at 439 markers
+     - +7.6, hold +5.0
+     - -9.1
+     - -6.3
+     - 32,197
+   * - 2
+     - on the extracted wires the partitions read -19.7 to +9.2 ps at SS and +4.2 to +10.0 ps at FF: none changed; 3
+       slow leaves cut; 30 slew buffers; 1 setup endpoint, 12 hold endpoints (17 buffers); 0 markers
+     - +5.0, hold +5.2
+     - -29.7
+     - +5.1
+     - 32,249
+   * - 3
+     - partition 0 read +10.6/+11.0 ps, 1 ps past the 10 ps allowed at FF, and lost its BUFx2_ASAP7_75t_R
+       (-29.6/-6.3 ps on the estimates afterwards); 5 slew buffers; 7 setup endpoints (2 threshold swaps); 0
+       markers
+     - +5.4, hold +5.1
+     - +5.1
+     - +5.1
+     - 32,253
+
+Against run record 17 the first round put 88 hold buffers in place of 258 and left 439 markers in place of 568, and
+the rounds ended at +5.1 ps of setup (+14.0 there) and +5.1 ps of hold. The last round's removal in front of
+partition 0 shows that the rule acts on a step of 38 ps at SS for 1 ps over its FF bound.
+
+Sign-off and own checks of that run:
+
+- Partition: SIGNOFF PASS with 29 checks (runs/signoff/mshr_bank.txt).
+- Top: SIGNOFF FAIL with 28 checks passed (runs/signoff/crumhorn_mshr.txt). Setup is met by 5.1 ps at SS and hold
+  by 5.1 ps, in every mode and corner; routing, DRC, LVS, levels, port skew and the function checks pass. The
+  ``clocks`` check failed only on the three pending rows of the clock slew at TT: nothing failed under them any
+  more, the worst register clock pin reading 53.7 ps at TT (the ``clock_slew_ps`` figure; limit 60; 62.1 ps on 2
+  pins in run record 17). The two slow leaves that run record 17 left whole were cut at half their span (3 copies
+  in the first round, 3 in the second). The drop check's two 'tool:' rows read 4.2336% and 5.2936% at 141.27 mW.
+- Commit a9317e7 removed the three rows. ``signoff run`` at the top on the same databases, in a clean clone of that
+  commit, then ended in SIGNOFF OPEN with 29 checks passed, open only the drop check's two 'tool:' rows
+  (runs/signoff/crumhorn_mshr_pending.txt).
+- ``signoff run --release`` at the partition on this build: SIGNOFF PASS with 29 checks
+  (runs/signoff/mshr_bank_release.txt). At the top, the release run and a second sign-off with the pending rows
+  removed were started side by side with the partition's release run and flat timing sessions; the out-of-memory
+  killer stopped both top runs within four minutes. The sign-off without the rows was started again alone; the
+  release run at the top was not.
+- Four-state check: passes. Own checks: pass; all 36 scan chains shift flat on the final databases, the macro read check and the size check pass (32,253 top
+  cells, 278,725 in all); ``scripts/top_ir.py`` reads 0.83% on VDD and 1.05% on VSS at 141.0 mW.
+
+Clock balance on the final database (runs/clock/route.txt, ``scripts/clock_report.sh`` on the sign-off's SPEF):
+
+.. list-table:: Partitions' registers against the top's registers' mean (ps)
+   :header-rows: 1
+
+   * - Build
+     - SS
+     - SS, all eight
+     - FF
+     - FF, all eight
+   * - run record 17 (commit e59c3db)
+     - -65.6 to -40.3
+     - -54.0
+     - -23.4 to -5.0
+     - -17.5
+   * - this run (commit b5f75d3)
+     - -28.2 (partition 0) to +8.8
+     - -2.9
+     - -5.2 to +9.5
+     - +5.9
+
+Flat timing (``scripts/flat_timing.tcl`` on the sign-off's netlists and SPEF of this run, as make signoff ran it;
+runs/flat_timing/):
+
+.. list-table:: Flat timing, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Hold across a boundary
+     - Budget violations
+   * - func SS
+     - +5.1
+     - +2.9 (-2.3 in run record 17)
+     - +2.9 (+20.4)
+     - 1,207 (1,347)
+   * - func FF
+     - +191.7
+     - -8.4 (-9.1)
+     - -8.4 (-6.0)
+     - 448
+   * - shift SS
+     - +8,755.5
+     - +11.9
+     - +11.9
+     - 1,084
+   * - shift FF
+     - +8,936.4
+     - -1.6 (-5.8)
+     - -1.6 (-3.4)
+     - 433
+
+bist reads as func at both corners. Hold at SS is met now: the paths from the ports into the top's own registers
+that missed by 2.3 ps read on the partitions' registers, which now sit by the top's. At FF the worst hold is across
+a boundary: ``b2_req_addr[32]`` into ``u_bank2/lookup_addr[26]`` misses by 8.4 ps. The port delays' reference
+register is a partition's at 353.0 ps; on the capture path partition 2's clock pin is reached at 231.8 ps (the
+partition 9.0 ps after the top's registers by the clock report), and flat timing needs the data 132.6 ps past the
+pin there (183.7 ps of clock inside the partition, 55.9 ps of data through two of the partition's own hold buffers,
+4.8 ps of hold), where the view's hold constraints on the request inputs are at most 126.0 ps: the view reads such
+inputs better than flat timing does (run record 17), and with the partitions now up to 9.5 ps after the top's
+registers at FF, these inputs lose that much more. The
+port-to-top-register misses of run record 17 are gone.
+
+Budgets at SS stay over: ``l2rd_valid`` 871.0 ps of 600 (bank 0) and 858.3 (bank 1), ``sh_rsp_addr[2]`` 702.1
+(bank 2), ``scan_in[2]`` 700.7 (bank 7), ``scan_out[1]`` 682.0 (bank 6), ``req_addr[6]`` 638.7 of 540 (bank 4) and
+``req_tag[6]`` 615.6 (bank 5). A probe with the flat timing script's setup read two of them out at SS (func):
+``b4_req_addr[6]`` into ``u_bank4/lookup_addr[0]`` counts its 500 ps port delay from the reference register
+``u_bank4/ld_data[6]`` at 643.8 ps, 55.2 ps after bank 4's registers' mean (588.6 ps; partition 4 stays 19 ps
+before the top's registers, and partition 0 28 ps), and the top adds two hold buffers and its input buffer (83.3
+ps): 638.5 ps in all. ``u_bank0/l2rd_valid`` still crosses the band through an AND2, three placement buffers (BUFx2,
+BUFx3, BUFx3; 75.5 to 120.5 ps each), a NOR2, an AND2 and two more BUFx3 to ``l2rd_ready[0]``. This build has no budget view: its
+top was placed, clocked and routed before commit a27ef5d.
+
+Follow-up
+---------
+
+- Run commit a27ef5d through ``make signoff``: the top from its synthesis (its setup changed), with the budget
+  view at the top's placement, clock, global-route and hold stages, and judge the budgets in flat timing. The
+  budget-view trial left the real setup at -17.0 ps at the hold stage, for the ECO to mend.
+- Partition balance: the rule's step is a whole cell (38 ps at SS for a BUFx2_ASAP7_75t_R), so a partition 1 ps over
+  its FF bound in the last round lost one (partition 0, -28.2 ps at SS at the end). A last round that only takes
+  a cell out when the gain at FF outweighs the loss at SS, or a finer cell, would keep it. At FF the partitions'
+  lead over flat timing on the inputs (the views read them better) argues for a bound below 10 ps.
+- Flat hold at FF into the partitions' request inputs: a hold margin on those inputs in the routed ECO of the size
+  of the views' difference from flat timing, or the balance nearer the top's registers at FF.

@@ -1392,3 +1392,36 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 18_partition_balance_at_both_corners_and_budget_views
+   * - ``make -j2 THREADS=6 signoff`` in a clean checkout of commit b5f75d3 (build folder of run record 17), routed ECO in three rounds
+     - ``crumhorn_mshr``
+     - routed ECO, final, sign-off
+     - +5.1 (rounds -9.1, -29.7, +5.1)
+     - 0.0
+     - +5.1
+     -
+     - 0 markers
+     - 32,253
+     - 61.4%
+     - sign-off setup +5.05 ps, hold +5.07 ps, clock slew 53.7 ps at TT; SIGNOFF FAIL 28 passed (clock slew pending rows with nothing under them; 'tool:' drop rows open); partition SIGNOFF PASS 29; flat hold +2.9 ps at SS, -8.4 ps at FF; 18_partition_balance_at_both_corners_and_budget_views
+   * - ``signoff run`` at the top on the databases of the b5f75d3 build, clean clone of commit a9317e7 (clock slew pending rows removed)
+     - ``crumhorn_mshr``
+     - sign-off
+     - +5.05
+     -
+     - +5.07
+     -
+     -
+     - 32,253
+     -
+     - SIGNOFF OPEN, 29 passed, open only the two 'tool:' drop rows (4.2336% and 5.2936%); 18_partition_balance_at_both_corners_and_budget_views
+   * - ``signoff run --release`` at the partition on the b5f75d3 build
+     - ``mshr_bank``
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS, 29 passed; the top's release run was stopped by the out-of-memory killer and not run again; 18_partition_balance_at_both_corners_and_budget_views
