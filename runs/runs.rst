@@ -1425,3 +1425,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - SIGNOFF PASS, 29 passed; the top's release run was stopped by the out-of-memory killer and not run again; 18_partition_balance_at_both_corners_and_budget_views
+   * - CI on a clean clone, empty HOME (657 s, 9 of 9 steps), commit 0c78e83
+     - both
+     - function, flow to placement, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18_partition_balance_at_both_corners_and_budget_views
