@@ -33,8 +33,10 @@ switch $::sdc_mode {
         set_case_analysis 0 [get_ports test_mode]
     }
     shift {
-        # scan shift: every flop takes SI, and the clock gates are held open
-        set_case_analysis 1 [get_ports scan_en]
+        # Scan shift. scan_en stays free, timed as an input against the 10 ns clock by the port delays below. Held
+        # at 1 it would leave every register behind a clock gate unclocked, since OpenSTA passes no clock edge
+        # through a clock gate whose test enable is a constant 1. Free, both legs of every scan multiplexer are
+        # timed at the shift period, and scan_en itself is timed to every SE pin and clock-gate test enable.
         # scan patterns must not write the buffer macros
         set_case_analysis 1 [get_ports test_mode]
     }

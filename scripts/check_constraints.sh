@@ -1,12 +1,11 @@
 #!/bin/bash
 # usage: scripts/check_constraints.sh DESIGN DATABASE [SDC] [MODES]
 # Reads the database in each mode and fails on an unconstrained endpoint, an unclocked register or a
-# constraint whose object matches nothing. Shift is left to signoff, since OpenSTA passes no clock edge
-# through a clock gate whose test enable is held at 1 and so leaves the gated registers untimed there.
+# constraint whose object matches nothing.
 design=$1
 database=$2
 sdc=${3:-constraints/$design.sdc}
-modes=${4:-func bist flow}
+modes=${4:-func bist shift flow}
 root=$(cd "$(dirname "$0")/.." && pwd)
 log_dir=$(mktemp -d)
 trap 'rm -rf "$log_dir"' EXIT
@@ -22,7 +21,7 @@ for mode in $modes; do
     DESIGN=$design BUILD_DIR=$(dirname "$database") THREADS=1 MODE=$mode DATABASE=$database SDC=$sdc \
         openroad -exit -no_init "$root/scripts/check_constraints.tcl" > "$log" 2>&1
     result=$?
-    if [ $result -ne 0 ] || ! grep -q "^check_constraints: read" "$log"; then
+    if [ $result -ne 0 ] || ! grep -q "^check_constraints: read" "$log" || ! grep -q "^check_constraints: done" "$log"; then
         echo "check_constraints: FAIL $mode: the session stopped"
         tail -20 "$log"
         status=1
@@ -34,11 +33,13 @@ for mode in $modes; do
         sed 's/^/    /' "$log_dir/missing"
         status=1
     fi
-    if grep -q "^check_constraints: unconstrained" "$log"; then
-        echo "check_constraints: FAIL $mode: unconstrained endpoints or unclocked registers"
-        grep -A12 "^check_constraints: unconstrained" "$log" | sed 's/^/    /'
-        status=1
-    fi
+    for heading in "unclocked registers" "unconstrained endpoints" "generated clocks" "multiple clocks"; do
+        if grep -q "^check_constraints: $heading" "$log"; then
+            echo "check_constraints: FAIL $mode: $heading"
+            grep -A12 "^check_constraints: $heading" "$log" | sed 's/^/    /'
+            status=1
+        fi
+    done
     [ $status -eq 0 ] && echo "check_constraints: ok   $mode"
 done
 exit $status
