@@ -8,7 +8,7 @@ This document states what is seen at the ports and registers of ``crumhorn_mshr`
 Ports
 -----
 
-The bank ports are repeated for k = 0 to 7. Addresses are byte addresses, and a line is 64 bytes, so a line address is bits 39:6 of a byte address.
+The bank ports are repeated for k = 0 to 7. Addresses are byte addresses, and a line is 64 bytes, so a line address is bits 39:6 of a byte address. Any bank may miss on any line, and the banks' lines are kept apart.
 
 .. list-table:: Bank ports
    :header-rows: 1
@@ -36,7 +36,7 @@ The bank ports are repeated for k = 0 to 7. Addresses are byte addresses, and a 
    * - ``b<k>_req_size``
      - in
      - 2
-     - log2 of the access size in bytes, 0 to 3
+     - log2 of the access size in bytes, 0 to 3. An access lies within the aligned 8-byte word that contains its address
    * - ``b<k>_req_type``
      - in
      - 1
@@ -68,7 +68,7 @@ The bank ports are repeated for k = 0 to 7. Addresses are byte addresses, and a 
    * - ``b<k>_ld_data``
      - out
      - 64
-     - the load's bytes, right-aligned, upper bytes zero
+     - the load's bytes, right-aligned, upper bytes zero, the byte at the address in bits 7:0
    * - ``b<k>_fill_valid``
      - out
      - 1
@@ -132,11 +132,11 @@ The bank ports are repeated for k = 0 to 7. Addresses are byte addresses, and a 
    * - ``l2_rsp_beat``
      - in
      - 2
-     - fill beat: beat number
+     - fill beat: beat number, as ``fill_beat``
    * - ``l2_rsp_data``
      - in
      - 128
-     - fill beat: beat data. Packet: the fields below
+     - fill beat: beat data, as ``fill_data``. Packet: the fields below
 
 .. list-table:: Clock, reset and test ports
    :header-rows: 1
@@ -178,7 +178,7 @@ Misses
 Acceptance and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A miss is accepted in a cycle in which ``req_valid`` and ``req_ready`` are both high. The L1 bank holds the miss and its fields stable while valid is high and ready is low, except after a replay decision, when it may withdraw the held miss and present the replayed one instead. Every accepted miss gets at most one decision on ``req_resp_valid``, in the order in which the misses were accepted.
+A miss is accepted in a cycle in which ``req_valid`` and ``req_ready`` are both high. The L1 bank holds the miss and its fields stable while valid is high and ready is low, except after a replay decision, when it may withdraw the held miss and present the replayed one instead, or once it has received the last fill beat of the held miss's line, when it withdraws the miss and performs the access on its own copy. Every accepted miss gets at most one decision on ``req_resp_valid``, in the order in which the misses were accepted.
 
 - A taken miss (``req_replay`` 0) is held by the unit until its line is delivered. A taken load returns its data exactly once on ``ld_*``. A taken store writes its bytes into the line that is delivered on ``fill_*``.
 - A replayed miss (``req_replay`` 1) was not taken. The replay also cancels every miss accepted after it, and those misses get no decision. ``req_ready`` is low in the cycle of a replay decision, so the cancelled misses are exactly the accepted misses that have no decision at that cycle. The L1 bank presents the replayed miss again, and then the cancelled misses in their order.
@@ -196,10 +196,9 @@ When ``req_ready`` is low
 - a BIST run has been started and has not ended
 - a shared-file search of this bank is outstanding. Ready drops from the second cycle after the acceptance of the miss that searches, and a miss accepted in the cycle after that miss is held until the search is decided
 - a replay decision is given in this cycle
-- fewer than two entries of the bank's four-entry store queue are free
-- the bank's queue of messages to the shared file has fewer than two free places
+- the store queue or the message queue has too few free places, as below
 
-Ready never depends on ``req_valid`` in the same cycle.
+Ready for the next cycle is set from the queues' counts at the start of this cycle, without this cycle's writes. It needs two free places in the bank's four-entry store queue, or three while a store is being decided. It needs two free places in the bank's queue of messages to the shared file, plus one for each message that this cycle may still push: a search or displace of the miss being decided, and a collect or release of the drain. Ready never depends on ``req_valid`` in the same cycle.
 
 Decisions
 ~~~~~~~~~
@@ -242,9 +241,11 @@ The line address of the miss is compared with the bank's dedicated file and its 
    * - miss
      - decided again as with a negative filter, against the dedicated file as it is then
 
+A line in the dedicated file counts as draining at a miss's decision, not at its acceptance. With the line's fourth beat on ``l2_rsp_*`` in cycle c, a decision seen on ``req_resp_valid`` in cycle c+6 or later finds it draining, and an earlier one does not. A miss that waits for no search is therefore taken if it is accepted up to cycle c+3 and replayed from c+4. A miss held behind a search is replayed when its decision is seen from cycle c+6 on, however early it was accepted. The L1 bank retries it, so nothing is lost.
+
 A store never takes a subentry. A line is never allocated twice, and a line whose entry is draining stays matchable until every miss accepted up to and including the cycle of the line's last fill beat has been decided.
 
-The victim of a displacement is the entry with the fewest load subentries, at most three, that has sent its L2 read and is not draining, the lowest-numbered one on a tie.
+The victim of a displacement is the entry with the fewest load subentries, at most three, that has passed its L2 read to the top's request arbiter, which may not yet show it on ``l2_req_*``, and is not draining, the lowest-numbered one on a tie.
 
 Stores
 ~~~~~~
@@ -260,7 +261,9 @@ A line is delivered when its fourth beat from the L2 has been written and no tak
 
 Each taken load to the line returns on ``ld_*`` with the bytes of that merged line at its address, ``2**size`` bytes right-aligned in ``ld_data`` with the upper bytes zero. A load therefore sees stores that were taken after it. The order of load returns, among the loads of one line and against the line's fill beats, is free, and one load returns a cycle at most.
 
-The L1 bank presents no miss for a line once it has received that line's last fill beat. It re-executes such an access against its own array. Between the decision on a miss and that beat, a miss to the same line is either taken or replayed as above.
+The L1 bank presents no miss for a line once it has received that line's last fill beat, and withdraws a held miss to it. It re-executes such an access against its own array. Between the decision on a miss and that beat, a miss to the same line is either taken or replayed as above.
+
+A dedicated line's entry and buffer line are freed at the end of the second cycle after its last fill beat is on ``fill_*``, or at the end of the cycle in which the decision on the last miss that it waits for is on ``req_resp_valid``, whichever is later. A displaced line's buffer line and filter counters are freed at the end of the cycle in which its release enters the bank's message queue, one cycle after the point that frees a dedicated line, or later while the queue is full.
 
 The L1 bank reuses a load tag only after the load has returned, or after its miss was replayed or cancelled. It performs an access on its own copy of a line only when none of its earlier misses is still waiting for a decision, because a replay would otherwise reorder the two.
 
@@ -311,7 +314,7 @@ A read is answered on the request channel with ``l2_req_type`` 1, the register i
    * - 2
      - ``BIST_STATUS``
      - read
-     - bit 0 running, bit 1 done (a run has ended since reset), bit 2 any macro failed, bits 31:8 the cycles of the last run from its start packet to its end
+     - bit 0 running, bit 1 done (a run has ended since reset), bit 2 any macro failed, bits 31:8 the cycles of the last run from its start packet to its end, and while a run is in progress, the cycles of that run so far
    * - 3
      - ``BIST_FAIL``
      - read
@@ -331,7 +334,7 @@ Writing 1 to ``BIST_CONTROL`` starts a run. Every ``req_ready`` is low from the 
 - March C- over all 64 rows of every macro with four data backgrounds (8'h00, 8'h55, 8'h33 and 8'h0f in every byte): ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), where 1 is the inverted background. One operation is done a cycle.
 - A byte-mask test that writes every row with the background 8'h00, then with 8'hff under the byte mask 8'h55, reads every row back expecting 8'hff in the enabled bytes and 8'h00 in the others, and repeats the three steps with the mask 8'haa. A byte enable that is stuck on or stuck off fails here.
 
-Each partition compares the registered read data of each macro with the expected data and keeps a sticky fail flag for each macro. The run ends about 3,050 cycles after its start when the unit is idle. ``BIST_STATUS`` then shows done and the cycle count, ``BIST_FAIL`` the flags, and the request ports reopen. The line buffers hold test data after a run, and no line is live in them.
+Each partition compares the registered read data of each macro with the expected data and keeps a sticky fail flag for each macro. From an idle unit a run takes 2,980 cycles, the count that ``BIST_STATUS`` shows at its end, and the request ports reopen 2,982 cycles after the start packet. Misses outstanding at the start lengthen the run by the cycles that they take to complete. At the end ``BIST_STATUS`` shows done and the cycle count, ``BIST_FAIL`` the flags, and the request ports reopen. The line buffers hold test data after a run, and no line is live in them.
 
 Reset
 -----
@@ -359,6 +362,7 @@ The unit is one clock domain with one reset, and the L1 banks are reset with it.
 - A request on the L2 channel that has not been accepted when reset takes effect is withdrawn.
 - Reset cancels a configuration read whose answer has not been accepted. The L2 stops waiting for it and may send a new read to be taken at edge 259 after ``rst_n`` rises or later.
 - Reset stops a BIST run. ``BIST_STATUS`` and ``BIST_FAIL`` read zero after reset.
+- At power-up the L2 request channel is undefined until edge 3 after ``rst_n`` is first sampled low, and the L2 takes no request before then.
 
 Where requests meet
 -------------------
@@ -378,8 +382,8 @@ Where requests meet
      - the later store's bytes are delivered
    * - a fill beat and a store to the same row in one cycle
      - the fill beat writes first, under the inverse of the line's store mask, and the store is written later from the store queue
-   * - a store accepted in the cycle in which the line's fourth beat is written
-     - taken, because the line counts as draining only for misses accepted after that cycle. The store is in the delivered line, and the drain waits for it
+   * - a miss to a dedicated line whose fourth beat is on ``l2_rsp_*`` in cycle c
+     - taken if it waits for no search and is accepted up to cycle c+3, replayed if accepted from c+4, and replayed if held behind a search and decided on ``req_resp_valid`` from c+6 (see Decisions). A taken store is in the delivered line, and the drain waits for it
    * - a store that joins a displaced line through the shared file while the line completes
      - the store is in the delivered line
    * - a fill beat of a line written in the cycle in which that line is displaced

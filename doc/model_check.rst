@@ -117,9 +117,9 @@ A fill beat of a line that is displaced in the same cycle must update the buffer
 
 The specification keeps the fill state in the entry. The beats written are therefore kept for each buffer line, and a beat changes the state of the entry that holds its buffer line after the cycle's decision. This case is a bench test.
 
-The interface document's row for a store accepted in the cycle in which the line's fourth beat is written states that the store is in the delivered line. By the decision table, the store is decided in the next cycle, finds the entry draining and is replayed. The store that is taken and waited for is the one decided in the cycle of the fourth beat, which is accepted one cycle earlier. The row must be changed to that cycle, or the outcome to a replay. The models follow the decision table.
+The interface document's row for a store accepted in the cycle in which the line's fourth beat is written states that the store is in the delivered line. By the decision table, the store is decided in the next cycle, finds the entry draining and is replayed. The store that is taken and waited for is the one decided in the cycle of the fourth beat, which is accepted one cycle earlier. The models follow the decision table, and the interface document states the rule in the cycles of its ports.
 
-No collect while a search is outstanding is not needed for correctness. With the rule removed, the message model still passes (138,448 states). A store that joins a displaced line through the search stays in the decision register, and the drain already waits for it by its line address. The rule is kept.
+No collect while a search is outstanding is not needed for correctness. With the rule removed, the message model still passes (138,448 states). A store that joins a displaced line through the search stays in the decision register, and the drain already waits for it by its line address. The RTL has no such rule: the shared file handles a bank's messages in order, so a store that joins through the search is in the store queue before the collect answer lets the drain go on.
 
 The time at which a store sets its byte in the store mask does not affect the data. A pipeline run with the mask set when the store is written, rather than at its decision, also passed, because a fill beat always takes the port ahead of the store queue and a store written later overwrites the beat.
 

@@ -61,14 +61,14 @@ The partition has two request registers. The decision register holds the miss be
 
 A filter-positive miss sends a search message in cycle 1 and stays in the decision register. Its answer is registered at the partition's north edge, and in the following cycle the miss is decided again with the answer. A miss accepted in cycle 1 waits in the hold register and moves to the decision register after that decision.
 
-The port is held while fewer than two store queue entries are free, because a store can stand in the decision register and a second can be accepted in the same cycle. The same margin applies to the message queue.
+The port keeps free places in the store queue and the message queue for the misses already in the pipeline, by the rule of the interface document, When req_ready is low.
 
 A replay decision clears the hold register and the decision register's next content, and drops ``req_ready`` for the cycle in which the decision is seen. The misses cleared are exactly those accepted after the replayed one.
 
 Dedicated file
 ~~~~~~~~~~~~~~
 
-Each of the ``DEDICATED_ENTRIES`` entries holds a valid bit, the line address (bits 39:6), a buffer line, a state and eight load subentries. A subentry holds a valid bit, the load tag (7 bits), the byte offset in the line (6 bits) and the size (2 bits).
+Each of the ``DEDICATED_ENTRIES`` entries holds a valid bit, the line address (bits 39:6), a buffer line, a state and eight load subentries. A new line takes the lowest-numbered free entry and buffer line, and a displacement reuses the victim's entry. A subentry holds a valid bit, the load tag (7 bits), the byte offset in the line (6 bits) and the size (2 bits).
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -116,7 +116,7 @@ The read port serves the drain and BIST. Each macro's read data goes straight in
 Drain
 ~~~~~
 
-A line is ready to drain when its fourth beat is written and no store to it stands in the store queue, the decision register or the hold register. A displaced line also needs its collect answer, and it sends no collect while a search of the bank is outstanding. One line drains at a time. Its four rows are read in order, each beat is sent on ``fill_*`` as it leaves the read data register, and the line is kept in a 512-bit drain register from which the loads return one a cycle.
+A line is ready to drain when its fourth beat is written and no taken store to it waits in the store queue. A displaced line also needs its collect answer. One line drains at a time. Its four rows are read in order, each beat is sent on ``fill_*`` as it leaves the read data register, and the line is kept in a 512-bit drain register from which the loads return one a cycle.
 
 After the last fill beat, the entry stays matchable as draining until every miss in the decision and hold registers at that cycle is decided. Then the entry and the buffer line are freed, the store mask is cleared, and a displaced line sends its release.
 
@@ -168,12 +168,12 @@ Subentry i of ``sh_req_sub`` occupies bits 15i+14 to 15i, packed as tag (14:8), 
      - 0
      - collect: the line address and subentries of the entry that holds ``sh_rsp_line``
 
-``sh_rsv_req`` is high while the dedicated file is full and the bank holds fewer than four reservations. Each cycle with ``sh_rsv_grant`` high gives one reservation. A displacement uses one.
+``sh_rsv_req`` is high while the dedicated file is full and the bank holds fewer than four reservations. It is registered, so it follows the file and the grants up to two cycles late. Each cycle with ``sh_rsv_grant`` high gives one reservation. A displacement uses one.
 
 L2 reads and fill beats
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A bank presents one read at a time on ``l2rd_`` (valid and ready), taking the lowest-numbered entry in read pending. Fill beats arrive on ``l2fill_`` already filtered by the top, and each is written in its cycle of arrival into row 4s+b.
+A bank presents one read at a time on ``l2rd_`` (valid and ready), taking the lowest-numbered entry in read pending. Fill beats arrive on ``l2fill_`` already filtered by the top, and each is registered in the partition and written into row 4s+b in the cycle after it is on ``l2fill_``.
 
 Top
 ---
@@ -224,7 +224,7 @@ Configuration and BIST
 
 The decoder handles the registers of the interface document. A read answer waits in one register until the request channel accepts it.
 
-The BIST controller closes the ports with ``bist_mode``, waits until every partition reports ``bist_idle`` and the top has no read outstanding, and then steps through the test, one operation a cycle, broadcast to all partitions on ``bist_``. Each operation gives the row, write or read, the background (``bist_bg``), a per-byte inversion (``bist_inv``) and a byte write mask (``bist_wmask``). A read's expected data is the background with the same inversion. The partitions register the broadcast at their north edge, so every macro sees the same operation in the same cycle.
+The BIST controller closes the ports with ``bist_mode``, waits until every partition reports ``bist_idle`` and the top has no read outstanding, and then steps through the test, one operation a cycle, broadcast to all partitions on ``bist_``. Each operation gives the row, write or read, the background (``bist_bg``), a per-byte inversion (``bist_inv``) and a byte write mask (``bist_wmask``). A read's expected data is the background with the same inversion. The partitions register the broadcast at their north edge, so every macro sees the same operation in the same cycle. ``bist_bg`` 0 to 3 selects 8'h00, 8'h55, 8'h33 and 8'h0f. ``bist_idle`` is high while the partition holds no miss, entry, line, store or message, whatever ``bist_mode``.
 
 .. list-table:: BIST cycle count
    :header-rows: 1
@@ -237,10 +237,10 @@ The BIST controller closes the ports with ``bist_mode``, waits until every parti
      - 2,560
    * - byte-mask test, two masks, three passes of 64 rows
      - 384
-   * - drain of outstanding misses, pipeline and read-back
-     - about 100 from an idle unit
-   * - total
-     - 3,047 from an idle unit in the bench's BIST run, against 20,000 allowed
+   * - start, settle wait, clear step and flush
+     - 36 from an idle unit, and more while misses are outstanding
+
+The run's length is given in the interface document, Memory test.
 
 Reset
 ~~~~~
@@ -269,7 +269,7 @@ Modes
      - as func. The BIST select is a register, so the same paths are timed
    * - shift
      - 10 ns
-     - ``scan_en`` 1, ``test_mode`` 1
+     - ``test_mode`` 1. ``scan_en`` stays free and is timed as an input, since held at 1 it would leave every register behind a clock gate unclocked in the timer
 
 Setup uncertainty is 40 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets and 10% on the buffer macros, which have a typical view only. Figures that rest on that view are estimates.
 
@@ -348,6 +348,6 @@ The bank's messages to the shared file and its request pipeline were model-check
 
 - Fill beats are tracked for each buffer line, and a beat updates whichever entry holds that buffer line after the cycle's decision. Tracking them by entry lost a line when a beat arrived in the cycle that displaced its entry.
 - A displaced line sends its collect once its last beat is written, and its beats are written into its own buffer line as for a dedicated line.
-- The drain waits for stores in the decision and hold registers, including one waiting for its search answer.
+- A line is ready to drain when its fourth beat is written and no taken store to it waits in the store queue. The models also wait for stores in the decision and hold registers; the RTL needs no such wait, since a miss decided from the second cycle after the fourth beat is written finds the line draining and is replayed, and a store taken earlier is in the store queue before the drain looks.
 - The misses that a delivered line waits for are those in the decision and hold registers at the end of its last-beat cycle, including one accepted in that cycle. A miss cancelled by a replay counts as decided.
 - The decision register gets a message queue place ahead of collect and release.

@@ -14,7 +14,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 |---|---|---|---|
 | Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
 | Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
-| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
+| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 (the bench's `bist_cycles`: from the start packet to the answer of the `BIST_FAIL` read after its first run, which starts with a load outstanding in each bank) | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
 | BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
 | Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
