@@ -33,7 +33,7 @@ for mode in $modes; do
         sed 's/^/    /' "$log_dir/missing"
         status=1
     fi
-    for heading in "unclocked registers" "unconstrained endpoints" "generated clocks" "multiple clocks"; do
+    for heading in "unclocked registers" "unclocked register pins" "unconstrained endpoints" "generated clocks" "multiple clocks"; do
         if grep -q "^check_constraints: $heading" "$log"; then
             echo "check_constraints: FAIL $mode: $heading"
             grep -A12 "^check_constraints: $heading" "$log" | sed 's/^/    /'

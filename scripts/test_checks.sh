@@ -31,7 +31,7 @@ expect pass slvt_flow "" "$root/scripts/check_slvt.tcl" "$netlist"
 
 # constraints
 expect fail sdc_unmatched_port "matches nothing" "$root/scripts/check_constraints.sh" mshr_bank "$database" tests/cases/sdc_unmatched_port.sdc func
-expect fail sdc_shift_scan_en_held "unclocked registers" "$root/scripts/check_constraints.sh" mshr_bank "$database" tests/cases/sdc_shift_scan_en_held.sdc shift
+expect fail sdc_shift_scan_en_held "FAIL shift: unclocked registers" "$root/scripts/check_constraints.sh" mshr_bank "$database" tests/cases/sdc_shift_scan_en_held.sdc shift
 expect fail sdc_no_output_delay "unconstrained endpoints" "$root/scripts/check_constraints.sh" mshr_bank "$database" tests/cases/sdc_no_output_delay.sdc func
 
 expect fail clock_report_no_tree_path "no rising min_clock_tree_path" env DB="$database" CORNER=SS PARTITION_LIB="$root/tests/cases/clock_report_no_tree_path.lib" openroad -threads 2 -no_splash -exit "$root/scripts/clock_report.tcl"
