@@ -23,11 +23,11 @@ mshr_bank,cell_area_um2,4440.05
 mshr_bank,core_area_um2,8373.21
 mshr_bank,die_area_um2,8399.13
 mshr_bank,excepted_endpoints,0
-mshr_bank,exceptions,4
+mshr_bank,exceptions,3
 mshr_bank,hold_slack_ns,0.001967
 mshr_bank,period_ns,1.25
 mshr_bank,power_mw,17.0781
 mshr_bank,setup_slack_ns,0.052076
 mshr_bank,synth_cells,27225
-mshr_bank,timed_endpoints,32431
+mshr_bank,timed_endpoints,37532
 mshr_bank,wire_length_um,195725
