@@ -1524,3 +1524,47 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 19_balance_swaps_hold_margin_and_top_grid
+   * - constraint check with the shift mode, each level's placement of the c875c3a build
+     - both
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - old shift constraint (``scan_en`` held at 1): 2,695 of 5,050 partition registers and 5,737 of 6,827 top registers unclocked; current constraints pass in func, bist, shift and flow; 20_shift_mode_timing_every_register
+   * - ``make -j2 THREADS=6`` from an empty build folder at commit c875c3a, partition
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     - 0
+     - +1.5
+     -
+     - 0
+     - 30,809
+     - 59.2%
+     - SIGNOFF PASS 29 after the record was renewed (exceptions 3, timed endpoints 37,532); shift setup +6.68 ns at SS, hold +2.0 ps at FF; 20_shift_mode_timing_every_register
+   * - ``make -j2 THREADS=6`` from an empty build folder at commit c875c3a, top
+     - ``crumhorn_mshr``
+     - hold stage
+     - -38.8
+     - -78,465.3
+     - -24.3
+     -
+     -
+     - 31,062
+     - 61.5%
+     - placement and tree as run record 19; global route -152.8 ps after repair with the grid of c51f78f; not carried to sign-off in this record; 20_shift_mode_timing_every_register
+   * - CI on a clean clone, empty HOME (983 s beside the partition's flow, 10 of 10 steps), commit ed8f16f
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - the new bad case ``sdc_shift_scan_en_held`` fails as expected; 20_shift_mode_timing_every_register
