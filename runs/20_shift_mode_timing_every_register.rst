@@ -104,14 +104,24 @@ The top's stages on the budget view (flow reports):
 
 Placement and the clock tree equal run record 19's. The global route differs from there on (-222.0 ps before repair
 against -225.2), since the grid of commit c51f78f, first through make here, puts M7 straps over the partitions'
-supply pins and M8 and M9 straps of 2.0 um at 6.25 um. The top's detailed route started at 21:58.
+supply pins and M8 and M9 straps of 2.0 um at 6.25 um. The global route had no overflow and used 0.91% of the M7 tracks (0.98% in run
+record 19). The detailed route (21:58 to 23:24, 86 minutes against 44 in run record 19) left 10,873, 1,480, 846, 17,
+1, 1 and 0 markers after its passes.
+
+``make -j2 THREADS=6 signoff`` continued in the same clone, brought to commit d1d05c7, at 23:44. The routed ECO's
+first round read -108.7 ps of setup at SS and -33.4 ps of hold at FF on the detailed route's extracted wires, with
+31,062 cells. It put 1 delay buffer in front of ``tap_l2``, added 10 and took out 20 delay buffers in front of the
+partitions, moved 1 leaf delay chain, made 11 leaf driver copies, put 4 delay buffers in front of port registers and
+255 slew buffers, and its repairs read +5.9 ps of setup and -19.5 ps of hold on their estimates, with 32,411 cells,
+before its incremental route. The round was still routing when the run was stopped, so no figure of it after the
+route exists. The make's second sign-off of the partition ran beside it.
 
 Not run
 -------
 
-The top's routed ECO, final stage, sign-off and flat timing did not run on this build in this record, so the top and
-flat timing have not been signed off with the new shift constraints, and the new grid has not been through DRC or the
-drop check on a routed top. The top's shift figures in run record 19 and before, and the flat timing's, timed only
+The top's routed ECO past its first round's repairs, its final stage, sign-off and flat timing did not run on this
+build in this record, so the top and flat timing have not been signed off with the new shift constraints, and the new
+grid has not been through DRC or the drop check on a routed top. The top's shift figures in run record 19 and before, and the flat timing's, timed only
 the registers outside clock gates.
 
 Follow-up

@@ -1548,15 +1548,15 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - SIGNOFF PASS 29 after the record was renewed (exceptions 3, timed endpoints 37,532); shift setup +6.68 ns at SS, hold +2.0 ps at FF; 20_shift_mode_timing_every_register
    * - ``make -j2 THREADS=6`` from an empty build folder at commit c875c3a, top
      - ``crumhorn_mshr``
-     - hold stage
-     - -38.8
-     - -78,465.3
-     - -24.3
-     -
-     -
+     - detailed route, then the routed ECO's first round to its repairs
+     - -108.7
+     - -5,454.6
+     - -33.4
+     - 0
+     - 0 markers after the detailed route
      - 31,062
      - 61.5%
-     - placement and tree as run record 19; global route -152.8 ps after repair with the grid of c51f78f; not carried to sign-off in this record; 20_shift_mode_timing_every_register
+     - placement and tree as run record 19; global route -152.8 ps after repair with the grid of c51f78f; hold stage -38.8 ps; figures on the detailed route's extracted wires (hold at FF); the first ECO round's repairs read +5.9 ps on estimates and were not routed; not carried to sign-off in this record; 20_shift_mode_timing_every_register
    * - CI on a clean clone, empty HOME (983 s beside the partition's flow, 10 of 10 steps), commit ed8f16f
      - both
      - function, flow to placement, synthesis, own checks' bad cases

@@ -37,7 +37,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 ## Open
 
 - Setup and slew at the top (run record 19): -4.46 ps at SS on 5 endpoints in func and bist, worst from `u_bank_arbiter.gen_input[7].u_buffer.read_slot` to `message_sub[2]`, and 6 pins up to 4.7 ps over the 320 ps slew limit. The routed ECO's last round met both on its estimates (+5.5 ps) and read -4.5 ps on its own extraction; no round follows it. Its partition balance changed the clocks in that round too, by up to 21 ps more than it expected, since it counts a buffer taken out of a chain at the delay of one buffer alone (run record 19).
-- Shift at the top and in flat timing: not yet timed with the constraints of commit c875c3a, which clock the registers behind clock gates and time `scan_en`; the layout of that commit reached the top's detailed route (run record 20).
+- Shift at the top and in flat timing: not yet timed with the constraints of commit c875c3a, which clock the registers behind clock gates and time `scan_en`; the layout of that commit reached the top's detailed route with no markers and the routed ECO's first round, on the grid of commit c51f78f (run record 20).
 - Flat timing (run record 19): setup -16.1 ps at SS; hold -4.3 ps at FF from `b0_req_data[17]` into `u_bank0/u_request.decision_data[17]` (func, bist; -8.4 ps in run record 18), met in shift with only the registers outside clock gates timed. The 7 ps hold margin on the partitions' pins in the ECO's hold repair halved the miss; partition 0 ends 6.7 ps after the top's registers at FF, within the 10 ps that the balance allows. Attempts: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19).
 - Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 19): scan inputs up to 760.3 ps of 600, `bist_addr[0]` 699.3 ps, scan outputs 696.7 ps, shared-file responses 681.0 ps, `l2rd_valid` 639.1 ps (871.0 before the budget view), request addresses up to 619.3 ps of 540. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
 - The top's grid of commit c51f78f meets the sign-off command's drop limit on the placed top of run record 19 (1.29% on VDD, 1.77% on VSS) but has not been routed or checked by DRC; its M8 and M9 straps are at those layers' greatest width and least spacing. On the cf6cc16 layout the command's drop check reads 4.2337% and 5.294% with the old grid, and `scripts/top_ir.py` stands in (see Use).
