@@ -106,7 +106,8 @@ Placement and the clock tree equal run record 19's. The global route differs fro
 against -225.2), since the grid of commit c51f78f, first through make here, puts M7 straps over the partitions'
 supply pins and M8 and M9 straps of 2.0 um at 6.25 um. The global route had no overflow and used 0.91% of the M7 tracks (0.98% in run
 record 19). The detailed route (21:58 to 23:24, 86 minutes against 44 in run record 19) left 10,873, 1,480, 846, 17,
-1, 1 and 0 markers after its passes.
+1, 1 and 0 markers after its passes; ``runs/crumhorn_mshr_detailed_route_20.png`` is that database
+(``flow/lib/route_image.tcl``), with the M7 straps over the partitions.
 
 ``make -j2 THREADS=6 signoff`` continued in the same clone, brought to commit d1d05c7, at 23:44. The routed ECO's
 first round read -108.7 ps of setup at SS and -33.4 ps of hold at FF on the detailed route's extracted wires, with
