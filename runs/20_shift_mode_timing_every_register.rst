@@ -114,8 +114,20 @@ first round read -108.7 ps of setup at SS and -33.4 ps of hold at FF on the deta
 31,062 cells. It put 1 delay buffer in front of ``tap_l2``, added 10 and took out 20 delay buffers in front of the
 partitions, moved 1 leaf delay chain, made 11 leaf driver copies, put 4 delay buffers in front of port registers and
 255 slew buffers, and its repairs read +5.9 ps of setup and -19.5 ps of hold on their estimates, with 32,411 cells,
-before its incremental route. The round was still routing when the run was stopped, so no figure of it after the
-route exists. The make's second sign-off of the partition ran beside it.
+before its incremental route. The make's second sign-off of the partition ran beside it. Both were stopped at 23:55,
+to free the machine for CI on the last commit: the round's detailed route was in its first pass at 10% with 0
+violations, and the partition's sign-off had passed lock, placement, grid, size, structure, design, equiv, macros,
+lvs and crossings and was in its routing and DRC checks. No figure of the round after its route exists.
+
+Bench run for the BIST figure
+-----------------------------
+
+The top-level bench (``+test=bist``, Verilator with the options of ``tb/bench_bad_case.sh`` and no patch, on the RTL
+of commit c875c3a, which later commits do not change) printed a fault-free first run of 3,047 cycles by
+``BIST_STATUS`` and 3,058 from the start packet to the read-back (``bist_cycles``); that run starts with a load
+outstanding in each bank from the reset probe. Its third run, with faults planted and no misses outstanding at the
+start, read 2,980 cycles by ``BIST_STATUS`` and 2,988 to the read-back. The interface document's run length from an
+idle unit is that 2,980.
 
 Not run
 -------

@@ -1568,3 +1568,25 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - the new bad case ``sdc_shift_scan_en_held`` fails as expected; 20_shift_mode_timing_every_register
+   * - bench ``+test=bist`` for the interface's BIST run length, RTL of commit c875c3a
+     - ``crumhorn_mshr``
+     - function
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,980 cycles by ``BIST_STATUS`` from an idle unit (third run); first run 3,047 with a load outstanding in each bank, 3,058 to its read-back; 20_shift_mode_timing_every_register
+   * - ``make -j2 THREADS=6 signoff`` continued in the c875c3a clone at commit d1d05c7, stopped at 23:55
+     - ``crumhorn_mshr``
+     - routed ECO, first round
+     - +5.9 (estimates)
+     -
+     - -19.5 (estimates)
+     -
+     - first incremental pass at 10%, 0 violations
+     - 32,411
+     -
+     - stopped in the first round's detailed route, with the partition's repeat sign-off at its routing and DRC checks after 10 passed; 20_shift_mode_timing_every_register
