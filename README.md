@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not (setup -4.46 ps and slew on 6 pins at SS); flat timing is not met (setup -16.1 ps at SS, hold -4.3 ps at FF, the partitions' port budgets). The top's layout and flat timing have not been timed with the shift mode of commit c875c3a. No release is named.** The RTL is frozen (specification, section RTL freeze). The shift mode's constraints leave `scan_en` free, timed as an input against the 10 ns clock, since held at 1 they left every register behind a clock gate unclocked (commit c875c3a); the shift figures of run record 19 and before timed only the registers outside the gates. The partition that `make -j2 THREADS=6` built from an empty build folder at that commit ends in SIGNOFF PASS with 29 checks passed, shift included (setup +6.68 ns at SS, hold +2.0 ps at FF; runs/signoff/mshr_bank.txt, run record 20). The latest top layout through sign-off is `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder (run record 19), with the earlier shift constraints. The top's sign-off in that run met hold in every mode and corner and passed routing, DRC, LVS, levels, port skew, the clock pin slew at TT (54.9 ps, limit 60) and the function checks; it missed setup at SS by 4.46 ps on 5 endpoints (func and bist) and the 320 ps slew limit on 6 pins by up to 4.7 ps, after the routed ECO's last round read +5.5 ps on its estimates and -4.5 ps on its own extraction, and it ended in SIGNOFF FAIL with 26 checks passed, failing slack, electrical and the record of the cell area (5423.5 um2 against 5130.2 recorded; recorded again after the run), with the drop check open on its two 'tool:' rows at 4.2337% and 5.294% (runs/signoff/crumhorn_mshr.txt). Flat timing on the same layout: setup -16.1 ps at SS, hold +0.9 ps at SS and -4.3 ps at FF into bank 0's request inputs (-8.4 ps before), hold met in shift, and the port budgets overrun (`l2rd_valid` down to 639.1 ps of 600 from 871.0; scan ports up to 760.3 ps). Commit c51f78f, after that run, strengthens the top's grid (M8 and M9 mesh at 6.25 um, M7 straps over the partitions' supply pins): on the placed top of that run the sign-off command's drop check read 1.29% and 1.77% against 4.23% and 5.29% with the old grid, so `signoff/pending` no longer lists the drop; the top of run record 20 was routed on it with no detailed-route markers, but has not been through the sign-off's DRC or drop check. `signoff/pending` lists the misses of the cf6cc16 run other than the drop. Open items are listed below; figures that name older builds are from those builds.
+**Status: the partition is signed off; the top is not (setup -4.46 ps and slew on 6 pins at SS); flat timing is not met (setup -16.1 ps at SS, hold -4.3 ps at FF, the partitions' port budgets). The top's layout and flat timing have not been timed with the shift mode of commit c875c3a. No release is named.** The RTL is frozen (specification, section RTL freeze). The shift mode's constraints leave `scan_en` free, timed as an input against the 10 ns clock, since held at 1 they left every register behind a clock gate unclocked (commit c875c3a); the shift figures of run record 19 and before timed only the registers outside the gates. The partition that `make -j2 THREADS=6` built from an empty build folder at that commit ends in SIGNOFF PASS with 29 checks passed, shift included (setup +6.68 ns at SS, hold +2.0 ps at FF; runs/signoff/mshr_bank.txt, run record 20). The latest top layout through sign-off is `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder (run record 19), with the earlier shift constraints. The top's sign-off in that run met hold in every mode and corner and passed routing, DRC, LVS, levels, port skew, the clock pin slew at TT (54.9 ps, limit 60) and the function checks; it missed setup at SS by 4.46 ps on 5 endpoints (func and bist) and the 320 ps slew limit on 6 pins by up to 4.7 ps, after the routed ECO's last round read +5.5 ps on its estimates and -4.5 ps on its own extraction, and it ended in SIGNOFF FAIL with 26 checks passed, failing slack, electrical and the record of the cell area (5423.5 um2 against 5130.2 recorded; recorded again after the run), with the drop check open on its two 'tool:' rows at 4.2337% and 5.294% (runs/signoff/crumhorn_mshr.txt). Flat timing on the same layout: setup -16.1 ps at SS, hold +0.9 ps at SS and -4.3 ps at FF into bank 0's request inputs (-8.4 ps before), hold met in shift with only the registers outside clock gates timed, and the port budgets overrun (`l2rd_valid` down to 639.1 ps of 600 from 871.0; scan ports up to 760.3 ps). Commit c51f78f, after that run, strengthens the top's grid (M8 and M9 mesh at 6.25 um, M7 straps over the partitions' supply pins): on the placed top of that run the sign-off command's drop check read 1.29% and 1.77% against 4.23% and 5.29% with the old grid, so `signoff/pending` no longer lists the drop; the top of run record 20 was routed on it with no detailed-route markers, but has not been through the sign-off's DRC or drop check. `signoff/pending` lists the misses of the cf6cc16 run other than the drop. Open items are listed below; figures that name older builds are from those builds.
 
 ## Targets
 
@@ -37,7 +37,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 ## Open
 
 - Setup and slew at the top (run record 19): -4.46 ps at SS on 5 endpoints in func and bist, worst from `u_bank_arbiter.gen_input[7].u_buffer.read_slot` to `message_sub[2]`, and 6 pins up to 4.7 ps over the 320 ps slew limit. The routed ECO's last round met both on its estimates (+5.5 ps) and read -4.5 ps on its own extraction; no round follows it. Its partition balance changed the clocks in that round too, by up to 21 ps more than it expected, since it counts a buffer taken out of a chain at the delay of one buffer alone (run record 19).
-- Shift at the top and in flat timing: not yet timed with the constraints of commit c875c3a, which clock the registers behind clock gates and time `scan_en`; the layout of that commit reached the top's detailed route with no markers and the routed ECO's first round, on the grid of commit c51f78f (run record 20).
+- Shift at the top and in flat timing: not yet timed with the constraints of commit c875c3a, which clock the registers behind clock gates and time `scan_en`; the layout of that commit reached the top's detailed route with no markers, on the grid of commit c51f78f, and the routed ECO's first round was stopped in its incremental route (run record 20).
 - Flat timing (run record 19): setup -16.1 ps at SS; hold -4.3 ps at FF from `b0_req_data[17]` into `u_bank0/u_request.decision_data[17]` (func, bist; -8.4 ps in run record 18), met in shift with only the registers outside clock gates timed. The 7 ps hold margin on the partitions' pins in the ECO's hold repair halved the miss; partition 0 ends 6.7 ps after the top's registers at FF, within the 10 ps that the balance allows. Attempts: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19).
 - Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 19): scan inputs up to 760.3 ps of 600, `bist_addr[0]` 699.3 ps, scan outputs 696.7 ps, shared-file responses 681.0 ps, `l2rd_valid` 639.1 ps (871.0 before the budget view), request addresses up to 619.3 ps of 540. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
 - The top's grid of commit c51f78f meets the sign-off command's drop limit on the placed top of run record 19 (1.29% on VDD, 1.77% on VSS) and the top of run record 20 was routed on it with no detailed-route markers, but it has not been checked by the sign-off's DRC; its M8 and M9 straps are at those layers' greatest width and least spacing. On the cf6cc16 layout the command's drop check reads 4.2337% and 5.294% with the old grid, and `scripts/top_ir.py` stands in (see Use).
