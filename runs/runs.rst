@@ -1590,3 +1590,15 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 32,411
      -
      - stopped in the first round's detailed route, with the partition's repeat sign-off at its routing and DRC checks after 10 passed; 20_shift_mode_timing_every_register
+   * - CI on a clean clone, empty HOME (837 s, 10 of 10 steps), commit 42470fc
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20_shift_mode_timing_every_register
