@@ -1602,3 +1602,47 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 20_shift_mode_timing_every_register
+   * - CI on a clean clone, empty HOME (971 s, 10 of 10 steps), commit 2a9ac6b
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21_top_routed_eco_with_shift_timing
+   * - ``make -j2 THREADS=6 signoff`` continued in the c875c3a clone at commit 2a9ac6b, partition
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     - 0
+     - +1.5
+     -
+     - 0
+     - 30,809
+     - 59.2%
+     - SIGNOFF PASS 29, as in run record 20; 21_top_routed_eco_with_shift_timing
+   * - ``make -j2 THREADS=6 signoff`` continued in the c875c3a clone at commit 2a9ac6b, top
+     - ``crumhorn_mshr``
+     - routed ECO (3 rounds), final, sign-off
+     - -56.9
+     - -2,099.6
+     - +4.0
+     - 0
+     - 0 markers after each round; sign-off DRC passed
+     - 32,678
+     - 61.6%
+     - rounds read +5.9, +5.1, +12.1 ps on estimates and -60.7, -42.9, -56.9 ps extracted; sign-off: setup -56.9 ps at SS on 63 endpoints (func, bist), shift +6.20 ns, hold +14.5 ps SS / +4.0 ps FF, slew met, drop 1.29% / 1.77%; SIGNOFF FAIL 27 passed (electrical on the six stale slew rows only; record on setup slack, exceptions 4 to 3, timed endpoints 57,105 to 64,114; slack open); 21_top_routed_eco_with_shift_timing
+   * - flat timing on the sign-off outputs of the same make
+     - both
+     - sign-off outputs
+     - -56.9
+     -
+     - -14.7
+     -
+     -
+     -
+     -
+     - hold -14.7 ps at SS and -3.6 ps at FF into ``u_bank6`` (func, bist, shift); 1,009 port budget lines over in func at SS; shift setup +4.43 ns; 21_top_routed_eco_with_shift_timing
