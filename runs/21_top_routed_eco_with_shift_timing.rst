@@ -179,11 +179,22 @@ In shift, ``scan_en`` reaches the partitions' pins up to 2,852.8 ps after their 
 in the partition's shift constraints. The 10 ns period leaves that path +4.43 ns in flat timing. The flow's own
 mode times ``scan_en`` with 8 cycles of the func period, so its repairs did not shorten the net.
 
+Own checks
+----------
+
+The make's four-state check and ``make own-checks`` passed after the top's sign-off: 36 chains shift on the final
+databases (32 of 1,262 flops in the partitions, 1,704 to 1,705 at the top), the macro read data drive only register
+D pins, the sizes pass (30,809 partition cells, 32,678 top cells of a limit of 34,000, 279,150 in all), and
+``scripts/top_ir.py`` reads 0.34% on VDD and 0.41% on VSS at 142.0 mW.
+
+The make's own flat timing step, ``scripts/flat_timing.sh`` with its six sessions side by side, ran after the own
+checks on the same outputs and printed the same summary lines in every mode and corner; ``make signoff`` then ended
+failed on ``crumhorn_mshr`` and ``flat_timing``.
+
 Not run
 -------
 
-No further ECO round and no new layout ran after the sign-off. ``signoff run --release`` was not run at the top. The
-own checks and the make's own flat timing step ran after the top's sign-off; see below for how far they got.
+No further ECO round and no new layout ran after the sign-off. ``signoff run --release`` was not run at the top.
 
 Follow-up
 ---------

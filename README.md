@@ -26,7 +26,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold (shift: +6.68 ns setup at SS, +2.0 ps hold at FF, every register timed) | full `signoff run signoff/mshr_bank.toml` on the partition that `make -j2 THREADS=6` built in a clean clone of commit c875c3a on an empty build folder, runs/signoff/mshr_bank.txt, runs/20_shift_mode_timing_every_register.rst |
 | Setup and hold in every mode, top, extracted | met | not met: setup -56.9 ps at SS on 63 endpoints (func, bist), +6.20 ns in shift; hold met in every mode and corner (+14.5 ps at SS, +4.0 ps at FF); slew met in every mode and corner | full `signoff run` at the top in `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/signoff/crumhorn_mshr.txt, runs/21_top_routed_eco_with_shift_timing.rst |
 | Setup and hold in every mode, flat, extracted | met | not met: setup -56.9 ps at SS (func, bist; +124.8 ps across a boundary; +4.43 ns in shift); hold -14.7 ps at SS and -3.6 ps at FF across the boundary into bank 6's request inputs, in func, bist and shift | `scripts/flat_timing.sh` (`FLAT_JOBS=3`) on the sign-off outputs of `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/flat_timing/, runs/21_top_routed_eco_with_shift_timing.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder, runs/19_balance_swaps_hold_margin_and_top_grid.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/21_top_routed_eco_with_shift_timing.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
 | Static IR drop | 3% (2% top, 1% partition) | partition 0.66% in its sign-off; top 1.29% on VDD and 1.77% on VSS in the sign-off command's drop check at 142 mW, on the routed top with the grid of commit c51f78f | full `signoff run` at each level in `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/signoff/, runs/21_top_routed_eco_with_shift_timing.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) and at the partition in the same run (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1; both checks passed again in the full `signoff run` at each level in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder (runs/signoff/), which the counts above were not read from |
