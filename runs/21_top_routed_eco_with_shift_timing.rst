@@ -194,7 +194,9 @@ failed on ``crumhorn_mshr`` and ``flat_timing``.
 Not run
 -------
 
-No further ECO round and no new layout ran after the sign-off. ``signoff run --release`` was not run at the top.
+No further ECO round and no new layout ran after the sign-off. ``signoff run --release`` was not run at the top. ``signoff run signoff/crumhorn_mshr.toml --only exceptions,constrained --record`` was started at 05:55 to renew the
+two figures that the shift mode changed, and its 25-minute time-out stopped it before it printed a result, so
+``runs/signoff.csv`` still holds exceptions 4 and timed endpoints 57,105 for the top.
 
 Follow-up
 ---------

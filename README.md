@@ -39,6 +39,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 - Setup at the top (run record 21): -56.9 ps at SS on 63 endpoints in func and bist, every one at the registers of the L2 channel's tap (`tap_l2`), worst from `gen_fill_pair[0].u_fill_retime.reset_n` through the synchronous reset's buffers into `u_l2_response.outstanding[5]`, and from `l2_req_ready` into `l2_req_addr[*]`. Those registers are clocked about 95 ps before the registers that launch into them; the ECO's tap balance adds delay only to a tap more than 30 ps before the top registers' mean. The routed ECO's rounds read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps): a clock net that a round changes is timed on a placement estimate, which put `tap_l2` 49 ps later in round 2 than its route does. Slew, met in every mode and corner, no longer misses (the last round's slew repair from 80% of the limit, commit b045a83).
 - Flat timing (run record 21): setup -56.9 ps at SS, the top's own path above; hold -14.7 ps at SS from `b6_req_addr[8]` into `u_bank6/lookup_addr[2]` and -3.6 ps at FF from `b6_req_addr[22]` into `u_bank6/lookup_addr[16]`, in func, bist and shift. The top's sign-off reads +14.5 ps on the same pin at SS: flat timing takes the port delays' reference register from all registers (here one in `u_bank1`), the top's sign-off from the top's, and at SS the partitions are clocked 3.4 to 56.0 ps before the top's registers, since the ECO's balance holds them within 10 ps after it at FF and the delay cells in front of their pins add about twice as much at SS. Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19).
 - Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 21): 1,009 port lines over at SS in func, worst scan inputs up to 763.0 ps of 600, scan outputs 708.4 ps, `req_tag[6]` of bank 3 707.1 ps of 540, `bist_addr[5]` 687.7 ps, shared-file responses 664.1 ps. In shift, `scan_en` reaches the partitions up to 2,852.8 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
+- The top's record (`runs/signoff.csv`) still holds exceptions 4 and timed endpoints 57,105; with the shift constraints of commit c875c3a the top's sign-off counts 3 and 64,114 (run record 21), as the partition's did in run record 20. A run with `--only exceptions,constrained --record` was stopped by its 25-minute time-out before it printed a result.
 - `signoff run --release`: the partition passed on the build of run record 18 (runs/signoff/mshr_bank_release.txt); at the top it was not run on this layout, which fails setup.
 - The clock stage's structure: the centre tap holds a copy of its tap buffer (`clone_1_clkbuf_tap_centre`) in the east column that drives the reset pipeline's registers, which stand in no region, and its leaf delays were stacked on one inner buffer; the ECO mends the second on the extracted wires, the first is left as it is (run record 15).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
