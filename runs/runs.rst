@@ -1646,3 +1646,15 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - hold -14.7 ps at SS and -3.6 ps at FF into ``u_bank6`` (func, bist, shift); 1,009 port budget lines over in func at SS; shift setup +4.43 ns; 21_top_routed_eco_with_shift_timing
+   * - CI on a clean clone, empty HOME (874 s, 10 of 10 steps), commit 8d54c7d
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21_top_routed_eco_with_shift_timing

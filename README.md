@@ -36,9 +36,9 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- Setup at the top (run record 21): -56.9 ps at SS on 63 endpoints in func and bist, every one at the registers of the L2 channel's tap (`tap_l2`), worst from `gen_fill_pair[0].u_fill_retime.reset_n` through the synchronous reset's buffers into `u_l2_response.outstanding[5]`, and from `l2_req_ready` into `l2_req_addr[*]`. Those registers are clocked about 95 ps before the registers that launch into them; the ECO's tap balance adds delay only to a tap more than 30 ps before the top registers' mean. The routed ECO's rounds read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps): a clock net that a round changes is timed on a placement estimate, which put `tap_l2` 49 ps later in round 2 than its route does. Slew, met in every mode and corner, no longer misses (the last round's slew repair from 80% of the limit, commit b045a83).
-- Flat timing (run record 21): setup -56.9 ps at SS, the top's own path above; hold -14.7 ps at SS from `b6_req_addr[8]` into `u_bank6/lookup_addr[2]` and -3.6 ps at FF from `b6_req_addr[22]` into `u_bank6/lookup_addr[16]`, in func, bist and shift. The top's sign-off reads +14.5 ps on the same pin at SS: flat timing takes the port delays' reference register from all registers (here one in `u_bank1`), the top's sign-off from the top's, and at SS the partitions are clocked 3.4 to 56.0 ps before the top's registers, since the ECO's balance holds them within 10 ps after it at FF and the delay cells in front of their pins add about twice as much at SS. Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19).
-- Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 21): 1,009 port lines over at SS in func, worst scan inputs up to 763.0 ps of 600, scan outputs 708.4 ps, `req_tag[6]` of bank 3 707.1 ps of 540, `bist_addr[5]` 687.7 ps, shared-file responses 664.1 ps. In shift, `scan_en` reaches the partitions up to 2,852.8 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
+- Setup at the top (run record 21, the build of commit c875c3a continued at commit 2a9ac6b): -56.9 ps at SS on 63 endpoints in func and bist, every one at the registers of the L2 channel's tap (`tap_l2`), worst from `gen_fill_pair[0].u_fill_retime.reset_n` through the synchronous reset's buffers into `u_l2_response.outstanding[5]`, and from `l2_req_ready` into `l2_req_addr[*]`. Those registers are clocked about 95 ps before the registers that launch into them; the ECO's tap balance adds delay only to a tap more than 30 ps before the top registers' mean. The routed ECO's rounds read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps): a clock net that a round changes is timed on a placement estimate, which put `tap_l2` 49 ps later in round 2 than its route does. Slew, met in every mode and corner, no longer misses (the last round's slew repair from 80% of the limit, commit b045a83).
+- Flat timing (run record 21, the build of commit c875c3a continued at commit 2a9ac6b): setup -56.9 ps at SS, the top's own path above; hold -14.7 ps at SS from `b6_req_addr[8]` into `u_bank6/lookup_addr[2]` and -3.6 ps at FF from `b6_req_addr[22]` into `u_bank6/lookup_addr[16]`, in func, bist and shift. The top's sign-off reads +14.5 ps on the same pin at SS: flat timing takes the port delays' reference register from all registers (here one in `u_bank1`), the top's sign-off from the top's, and at SS the partitions are clocked 3.4 to 56.0 ps before the top's registers, since the ECO's balance holds them within 10 ps after it at FF and the delay cells in front of their pins add about twice as much at SS. Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19).
+- Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 21, the build of commit c875c3a continued at commit 2a9ac6b): 1,009 port lines over at SS in func, worst scan inputs up to 763.0 ps of 600, scan outputs 708.4 ps, `req_tag[6]` of bank 3 707.1 ps of 540, `bist_addr[5]` 687.7 ps, shared-file responses 664.1 ps. In shift, `scan_en` reaches the partitions up to 2,852.8 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
 - The top's record (`runs/signoff.csv`) still holds exceptions 4 and timed endpoints 57,105; with the shift constraints of commit c875c3a the top's sign-off counts 3 and 64,114 (run record 21), as the partition's did in run record 20. A run with `--only exceptions,constrained --record` was stopped by its 25-minute time-out before it printed a result.
 - `signoff run --release`: the partition passed on the build of run record 18 (runs/signoff/mshr_bank_release.txt); at the top it was not run on this layout, which fails setup.
 - The clock stage's structure: the centre tap holds a copy of its tap buffer (`clone_1_clkbuf_tap_centre`) in the east column that drives the reset pipeline's registers, which stand in no region, and its leaf delays were stacked on one inner buffer; the ECO mends the second on the extracted wires, the first is left as it is (run record 15).
@@ -62,7 +62,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
-- Test command: `bash .ci/run` (10 of 10 steps passing in 971 s on a clean clone with an empty HOME at commit 2a9ac6b, beside the top's routed ECO and the partition's sign-off on 6 threads each; 837 s at 42470fc with the machine to itself). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks, `signoff run --early` at the partition, and `make test-checks` on that placement (each own check on its bad case from `tests/cases/`, the constraint check's in shift among them, and the routed ECO's partition balance choice, `tests/balance_choose_test.tcl`, with its bad case). Mutants run at the top only, where the draw covers the partition's modules too.
+- Test command: `bash .ci/run` (10 of 10 steps passing in 874 s on a clean clone with an empty HOME at commit 8d54c7d, with the machine to itself; 971 s at 2a9ac6b beside the top's routed ECO and the partition's sign-off on 6 threads each). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks, `signoff run --early` at the partition, and `make test-checks` on that placement (each own check on its bad case from `tests/cases/`, the constraint check's in shift among them, and the routed ECO's partition balance choice, `tests/balance_choose_test.tcl`, with its bad case). Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says). With `make -j2` the partition's sign-off (`make mshr_bank-signoff`) runs beside the top's stages; the top's sign-off takes `SIGNOFF_JOBS` jobs (12). In the run of record 16 the partition took 82 minutes to its views, the top's detailed route 40 and its three ECO rounds 1 h 58 min, on 6 threads; in that of record 17 the three ECO rounds took 1 h 58 min and the top's sign-off 41 minutes; in that of record 18 the rounds took 2 h 13 min and the top's sign-off 36 minutes; in that of record 19, from an empty build folder, the partition took 59 minutes to its views, the top 31 minutes from there to its hold stage, 44 to its detailed route and 2 h 24 min for the three ECO rounds (1 h 18 min for the first, which routed twice after DRT-1231). In that of records 20 and 21, on a slower machine, the partition took 116 minutes to its views, the top's detailed route 86, the three ECO rounds 4 h 14 min (1 h 33 min, 1 h 24 min and 1 h 17 min), the top's sign-off 57 minutes, and the six flat timing sessions 17 minutes side by side, three at a time, beside the top's sign-off.
 - `make handoff`: for each level from its final database, GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, undriven ports, the final SPEF), the netlist, SPEF and a stand-alone SDC for each mode, under `build/handoff/`; the die's pin order is generated again by `scripts/pin_order.tcl` and compared with `doc/pin_order.csv`. The integration notes are in `doc/integration.rst`.
 - `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl` and the clock repairs in `flow/crumhorn_mshr/clock_repair.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before, and the constraints after them. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, brings each partition to the top's registers at SS and FF by a mix of BUFx4_ASAP7_75t_L and BUFx2_ASAP7_75t_R in front of its clock pin (with delay buffers taken out there first where that comes nearer, in the same round as cells are added), at most 10 ps late at FF, moves leaf delays stacked on an inner clock buffer in front of its own registers, gives a long register leaf or a leaf whose clock pin slew is over 62 ps at SS copies of its driver, and delays a port register clocked more than 30 ps before the registers' mean; then it repairs slew (on the extracted wires), capacitance, setup and hold (the partitions' clock-to-output arcs at 0.92 early derate, and 15 ps of hold uncertainty at their clock pins against the constraints' 8 ps, in the hold repair; the latter from commit 3216e2f, first through make in run record 19), timing the nets it changes on placement estimates, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally; the final stage fills and extracts `6_2_drt.odb` (run records 12, 14 to 18). The last round leaves the clock as it is and repairs setup with 12 ps of margin and slew from 80% of the limit with a 15% design margin (commit b045a83, not yet run through make).
