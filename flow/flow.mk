@@ -13,7 +13,7 @@ FLOW_COMMON = flow/lib/platform.tcl flow/lib/flow.tcl
 backend_files_mshr_bank = flow/mshr_bank/clock.tcl flow/mshr_bank/route.tcl flow/mshr_bank/eco.tcl
 backend_files_crumhorn_mshr = flow/crumhorn_mshr/clock.tcl flow/crumhorn_mshr/route.tcl flow/crumhorn_mshr/eco.tcl \
 	flow/crumhorn_mshr/rebalance.tcl flow/crumhorn_mshr/clock_balance.tcl flow/crumhorn_mshr/clock_repair.tcl \
-	flow/crumhorn_mshr/slew_repair.tcl
+	flow/crumhorn_mshr/slew_repair.tcl flow/crumhorn_mshr/closing_eco.tcl
 level_files = $(FLOW_COMMON) $(filter-out $(backend_files_$(1)),$(wildcard flow/$(1)/*.tcl)) $(wildcard constraints/$(1)*.sdc)
 
 # A stage reruns when the content of its inputs changes, never on their dates alone. Each stamp holds a hash of its

@@ -51,9 +51,9 @@ $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/6_1_hold.odb $(TOP_DIR)/6_2_route.stamp
 # The routed ECO (flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/eco.tcl, the clock repairs of
 # flow/crumhorn_mshr/clock_repair.tcl and the slew repair of flow/crumhorn_mshr/slew_repair.tcl) mends the last setup,
 # hold, slew and capacitance misses on the extracted wires of the detailed route: only the cells that the repairs add
-# or change move, only the nets whose pins change are routed again, and its database is the one that the final stage
-# reads. It runs in three rounds, each on the extracted wires of the one before, since a round's new and changed nets
-# are timed on estimates until they are routed and extracted. On the build of commit bec3d7d the rounds read -8.2,
+# or change move, and only the nets whose pins change are routed again. It runs in three rounds and a closing round,
+# each on the extracted wires of the one before, since a round's new and changed nets are timed on estimates until
+# they are routed and extracted. On the build of commit bec3d7d the rounds read -8.2,
 # +3.2 and +5.9 ps at SS (run record 15); without the estimates, on commit 0a4222f, the first round ended at -144.6 ps
 # where its repairs had read +5.0 ps (run record 14). Its detailed route runs on the route's thread count.
 eco_inputs = flow/lib/routed_eco.tcl flow/crumhorn_mshr/eco.tcl flow/crumhorn_mshr/clock_balance.tcl \
@@ -78,8 +78,24 @@ $(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_2_eco2.odb $(TOP_DIR)/6_2_drt.stamp
 	ECO_FROM=6_2_eco2 ECO_TO=6_2_drt $(call run_openroad,crumhorn_mshr,routed_eco)
 	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_3.log
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_final.stamp
-	$(call run_openroad,crumhorn_mshr,final)
+# The closing round (the same flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/closing_eco.tcl) reads
+# the last round's extracted wires and changes only what it can time without long estimated wires: delay buffers in
+# a chain in front of a tap, one delay buffer taken out from inside a partition's chain, the hold repair, and cell
+# swaps for setup. On the build of commit c875c3a the last round read +12.1 ps at SS on its estimates and -56.9 ps on
+# its own extraction (run record 21). Its database is the one that the final stage reads.
+close_inputs = flow/lib/routed_eco.tcl flow/crumhorn_mshr/closing_eco.tcl flow/crumhorn_mshr/clock_balance.tcl \
+	flow/crumhorn_mshr/clock_repair.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr)
+$(TOP_DIR)/6_3_close.stamp: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_3_close.stamp: FORCE
+	$(call content_stamp,$(close_inputs))
+
+$(TOP_DIR)/6_3_close.odb: private override THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/6_3_close.odb: $(TOP_DIR)/6_2_drt.odb $(TOP_DIR)/6_3_close.stamp
+	ECO_FROM=6_2_drt ECO_TO=6_3_close ECO_SCRIPT=closing_eco.tcl $(call run_openroad,crumhorn_mshr,routed_eco)
+	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_close.log
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_3_close.odb $(TOP_DIR)/6_final.stamp
+	FINAL_FROM=6_3_close $(call run_openroad,crumhorn_mshr,final)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
@@ -103,6 +119,6 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/lib/route_image.tcl
 crumhorn_mshr-grt: $(TOP_DIR)/6_1_grt.odb
 crumhorn_mshr-hold: $(TOP_DIR)/6_1_hold.odb
 crumhorn_mshr-route: $(TOP_DIR)/6_2_route.odb
-crumhorn_mshr-routed-eco: $(TOP_DIR)/6_2_drt.odb
+crumhorn_mshr-routed-eco: $(TOP_DIR)/6_3_close.odb
 crumhorn_mshr-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
 crumhorn_mshr-gds: $(TOP_DIR)/6_final.gds

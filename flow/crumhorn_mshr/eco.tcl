@@ -10,7 +10,7 @@ source $flow_dir/$design/clock_balance.tcl
 source $flow_dir/$design/clock_repair.tcl
 set rebalance_added 0
 
-# The last round (6_2_drt, the one that the final stage reads) leaves the clock alone and repairs with more margin.
+# The last round (6_2_drt, which the closing round reads) leaves the clock alone and repairs with more margin.
 # On the build of commit cf6cc16 the last round moved three leaf delay chains and met setup on its estimates by
 # 5.5 ps, then read -4.5 ps at SS on its own extraction, on a path through those moved leaves and two of its slew
 # buffers, and six pins were up to 4.7 ps over the slew limit (run record 19). Nothing is extracted after it.

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] flow.tcl]
 
 read_timing_views {SS FF}
-read_db $build_dir/6_2_drt.odb
+# the routed database, 6_2_drt unless the level names another
+read_db $build_dir/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "6_2_drt"}].odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] flow.tcl]
 # give it. The parasitics are the ones that the detailed route stage extracted after writing its database: an
 # extraction in this session before the detailed route drops the router's patches, and such a round met 342,839
 # markers at 20% of the first pass and 882,909 at 30%, with and without a whole global route first (run record 12).
-# A round reads the database ECO_FROM with its SPEF and writes ECO_TO with its own. The top runs three, each on the
-# extracted wires of the one before: a round's new and changed nets have no extracted wires until it has routed
-# them, so its repairs read them on estimates (run records 13 to 15).
+# A round reads the database ECO_FROM with its SPEF, runs the level's repairs (ECO_SCRIPT, eco.tcl unless named)
+# and writes ECO_TO with its own SPEF. The top runs three rounds of eco.tcl and a closing round of closing_eco.tcl,
+# each on the extracted wires of the one before: a round's new and changed nets have no extracted wires until it has
+# routed them, so its repairs read them on estimates (run records 13 to 15).
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_2_drt"}]
 read_timing_views {SS FF}
@@ -66,7 +67,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-source $flow_dir/$design/eco.tcl
+source $flow_dir/$design/[expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : "eco.tcl"}]
 report_timing_summary ${eco_to}_repaired
 
 # New and resized cells are legalized around the rest, which is locked meanwhile.

@@ -1,0 +1,333 @@
+# Closing round of the routed ECO (flow/lib/routed_eco.tcl with ECO_SCRIPT=closing_eco.tcl), on the extracted wires
+# of the last round (6_2_drt); its database is the one that the final stage reads.
+#
+# The rounds before it (eco.tcl) time every net that they change on a placement estimate until it is routed. On the
+# build of commit c875c3a the last round read +12.1 ps of setup at SS on its estimates and -56.9 ps on its own
+# extraction (run record 21): its slew buffers on the reset tree from gen_fill_pair[0].u_fill_retime.reset_n, new
+# nets up to 60 um long, were timed too fast, and the L2 channel's tap (tap_l2), which that tree reaches, was clocked
+# about 40 ps before the top registers' mean. The second round had left that tap alone, since the tap balance acts
+# only on taps more than 30 ps early, and it read the tap 29.9 ps early with the net that feeds its delay chain on an
+# estimate (88.8 ps against 39.7 extracted). This round therefore changes as little as it can, and only where the
+# change can be timed without long estimated wires:
+# - a tap whose registers end paths that miss setup gets delay buffers in a chain directly in front of its own
+#   buffer, as many as balance the worst setup slack of the paths into its registers against that of the paths
+#   out of them (useful skew); the chain's nets are a few microns long;
+# - a partition whose registers lie far after the other partitions' at SS loses one delay buffer from inside the
+#   chain in front of its pin (both nets beside it are short), since flat timing takes its port delays from the mean
+#   of every register, the partitions' for the most part;
+# - the hold repair of the earlier rounds;
+# - setup is then repaired by cell swaps alone, each timed on the extracted wires: a swap keeps the cell's nets and
+#   their extracted parasitics, and only the new cell's pin loads and delays change. No buffer is added for setup,
+#   and no slew buffer: the last round left every pin at least 42 ps inside the slew limit at SS.
+# What-if timing of the final database of that build (assigned delays on its extracted wires, the top with the
+# partition's views and flat) gave, for tap_l2 about 60 ps later and partition 6 one buffer earlier: top setup -7.7 ps
+# at SS on three endpoints that no clock change reaches, flat hold +3.7 ps at SS and -2.5 ps at FF, and no budget
+# over 760 ps in func and bist. A trial of this script without routing on the last round's database of that build
+# put 3 delay buffers in front of tap_l2, took one out of partition 6's chain, added 41 hold buffers and made 12
+# swaps (382 tried in 119 s), and read setup +13.4 ps and hold +5.0 ps where the round's database read -56.9 and +4.0.
+source $flow_dir/$design/clock_balance.tcl
+source $flow_dir/$design/clock_repair.tcl
+set rebalance_added 0
+# the detailed placer's grid, which insert_buffer needs
+detailed_placement
+
+# Useful skew at a tap. in and out are the worst setup slacks of the paths that end at the tap's registers and of
+# those that start from them; each buffer of the chain delays the capture of the first by about early and the
+# launch of the second by about late (a BUFx4_ASAP7_75t_L in the chain in front of tap_l2 took 22.5 ps at SS on the
+# extracted wires of that build, which the constraints' derates make 21.4 and 23.6 ps). Returns the count, up to
+# max_count, that leaves the larger of the two worst slacks' minimum, and none unless the paths into the tap miss.
+proc closing_skew_count {in out early late max_count} {
+    if {$in >= 0} {
+        return 0
+    }
+    set best 0
+    set best_slack $in
+    for {set count 1} {$count <= $max_count} {incr count} {
+        set slack [expr {min($in + $count * $early, $out - $count * $late)}]
+        if {$slack > $best_slack} {
+            set best $count
+            set best_slack $slack
+        }
+    }
+    return $best
+}
+# The worst slack of the paths given that start (side startpoint) or end (side endpoint) outside the instances
+# given; paths between two registers of one tap keep their slack whatever the tap's delay.
+proc closing_worst_slack {paths side insts} {
+    set inside {}
+    foreach inst $insts {
+        dict set inside [get_full_name $inst] 1
+    }
+    foreach path $paths {
+        set pin [get_property $path $side]
+        if {![catch {get_full_name [$pin instance]} name] && [dict exists $inside $name]} continue
+        return [expr {[get_property $path slack] * 1e-12}]
+    }
+    return 1e-9
+}
+proc closing_skew_taps {early late max_count} {
+    global rebalance_registers
+    sta::worst_slack_cmd max
+    set taps {}
+    foreach entry $rebalance_registers {
+        lassign $entry pin tap
+        dict lappend taps $tap [$pin instance]
+    }
+    lassign [rebalance_means extracted] means register_mean
+    set added 0
+    dict for {tap insts} $taps {
+        set in [closing_worst_slack [find_timing_paths -path_delay max -to $insts -group_path_count 2000 \
+            -endpoint_path_count 4 -sort_by_slack] startpoint $insts]
+        set out [closing_worst_slack [find_timing_paths -path_delay max -from $insts -group_path_count 2000 \
+            -endpoint_path_count 1 -sort_by_slack] endpoint $insts]
+        set count [closing_skew_count $in $out $early $late $max_count]
+        if {!$count} continue
+        puts [format "closing: tap_%s, worst setup slack %.1f ps into its registers and %.1f ps out of them: %d delay buffers" \
+            $tap [expr {$in * 1e12}] [expr {$out * 1e12}] $count]
+        set entry [dict get $means tap_$tap]
+        # rebalance_insert puts one BUFx4 for each 25 ps of the gap
+        incr added [rebalance_insert [dict create tap_$tap $entry] [list tap_$tap] \
+            [expr {[lindex $entry 0] + $count * 25e-12}] 0 close]
+    }
+    return $added
+}
+
+# A partition whose registers lie more than late_ss after the partitions' mean at SS loses one delay buffer from
+# inside the chain in front of its pin, if it then stays no more than early_ff before the top's registers at FF.
+# The buffer is the one whose neighbours in the chain lie nearest each other, so that the net that joins them is
+# short; the one that drives the pin is kept, since its net runs to the pin. taken_ff is the delay at FF that one
+# buffer takes out: taking clkbuf_eco_delay_partition6_916338, a BUFx2_ASAP7_75t_R inside partition 6's chain, out
+# of the last round's database of the build of commit c875c3a moved the partition 26.8 ps earlier at SS and 11.7 ps
+# at FF on the extracted wires (a trial of this script without routing).
+proc closing_partition_chain {name iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [rebalance_leaf_driver $net]
+        if {$driver eq "" || ![regexp "^clkbuf_(\[a-z\]+_)?delay_${name}_\[0-9\]+\$" [$driver getName]]} break
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+proc closing_take_out_late_partitions {late_ss early_ff taken_ff} {
+    global rebalance_partitions
+    lassign [balance_offsets] offsets mean_ss mean_ff
+    balance_print "closing, before" $offsets $mean_ss $mean_ff
+    set partitions_ss [rebalance_mean [lmap {name offset} $offsets {lindex $offset 0}]]
+    set removed 0
+    dict for {name entry} $rebalance_partitions {
+        lassign [dict get $offsets $name] offset_ss offset_ff
+        if {$offset_ss - $partitions_ss <= $late_ss} continue
+        if {$offset_ff - $taken_ff < -$early_ff} {
+            puts [format "closing: %s lies %.1f ps after the partitions at SS, but at %+.1f ps at FF it keeps its buffers" \
+                $name [expr {($offset_ss - $partitions_ss) * 1e12}] [expr {$offset_ff * 1e12}]]
+            continue
+        }
+        set chain [closing_partition_chain $name [lindex $entry 1]]
+        set best ""
+        foreach driver [lrange $chain 1 end] {
+            set input [rebalance_leaf_driver [[$driver findITerm A] getNet]]
+            set load [lindex $chain [expr {[lsearch -exact $chain $driver] - 1}]]
+            if {$input eq ""} continue
+            lassign [$input getLocation] x0 y0
+            lassign [$load getLocation] x1 y1
+            set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $driver $distance]
+            }
+        }
+        if {$best eq ""} {
+            puts "closing: $name has no delay buffer inside its chain to take out"
+            continue
+        }
+        set driver [lindex $best 0]
+        puts [format "closing: %s lies %.1f ps after the partitions at SS and at %+.1f ps at FF: %s (%s) taken out" \
+            $name [expr {($offset_ss - $partitions_ss) * 1e12}] [expr {$offset_ff * 1e12}] [$driver getName] \
+            [[$driver getMaster] getName]]
+        set input [[$driver findITerm A] getNet]
+        set output [[$driver findITerm Y] getNet]
+        set loads {}
+        foreach load [$output getITerms] {
+            if {[$load getInst] ne $driver} {
+                lappend loads $load
+            }
+        }
+        odb::dbInst_destroy $driver
+        foreach load $loads {
+            $load disconnect
+            $load connect $input
+        }
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    lassign [balance_offsets] offsets mean_ss mean_ff
+    balance_print "closing, after $removed taken out" $offsets $mean_ss $mean_ff
+    return $removed
+}
+
+# Setup repaired by cell swaps on the extracted wires. For each endpoint whose setup slack is below margin, the
+# worst path's cells other than registers and clock gates are tried, slowest stage first, against every master of
+# the same function and pins that the repairs may use; a swap stays if it raises the total of the shortfalls below
+# margin (the total negative slack with the setup uncertainty raised by margin) without lowering the worst setup
+# slack or taking the worst hold slack below hold_floor or below where it was. A swap through odb keeps the cell's
+# nets, so their extracted parasitics stay, and the legalization after this script moves only the swapped cells.
+proc closing_swap_masters {master max_steps} {
+    global closing_masters
+    if {![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> stem drive vt]} {
+        return {}
+    }
+    # The flavours from slow to fast are R, L and SL. A swap keeps the flavour or takes a faster one, and keeps the
+    # drive or takes one of the next max_steps drives up.
+    set speed {R 0 L 1 SL 2}
+    if {![dict exists $closing_masters $stem]} {
+        return {}
+    }
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set drives [lsort -integer -unique [lmap entry [dict get $closing_masters $stem] {lindex $entry 1}]]
+    set index [lsearch -exact $drives $drive]
+    if {$index < 0} {
+        return {}
+    }
+    set allowed [lrange $drives $index [expr {$index + $max_steps}]]
+    set found {}
+    foreach entry [dict get $closing_masters $stem] {
+        lassign $entry other other_drive other_vt
+        if {$other eq $master || $other_drive ni $allowed} continue
+        if {[dict get $speed $other_vt] < [dict get $speed $vt]} continue
+        if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+        lappend found $other
+    }
+    return $found
+}
+proc closing_shortfall {} {
+    return [sta::total_negative_slack_cmd max]
+}
+proc closing_swap_setup {margin hold_floor max_endpoints min_stage max_steps} {
+    global closing_masters dont_use_cells
+    # the masters the repairs may use, by function
+    set closing_masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[$master isBlock] || ![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $name -> stem drive vt]} continue
+            set usable 1
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} {
+                    set usable 0
+                    break
+                }
+            }
+            if {$usable && ![string match SDF* $name] && ![string match ICG* $name] && ![string match *DFF* $name]} {
+                dict lappend closing_masters $stem [list $master $drive $vt]
+            }
+        }
+    }
+    # the constraints' setup uncertainty, raised by the margin meanwhile
+    global flow_dir design
+    set file [open $flow_dir/../constraints/$design.sdc]
+    set found [regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks (\S+)\]} [read $file] -> uncertainty clock]
+    close $file
+    if {!$found} {
+        error "closing: no setup uncertainty in the constraints"
+    }
+    set_clock_uncertainty -setup [expr {$uncertainty + $margin * 1e12}] [get_clocks $clock]
+    set hold_start [sta::worst_slack_cmd min]
+    set floor [expr {min($hold_start, $hold_floor)}]
+    set shortfall [closing_shortfall]
+    set worst [sta::worst_slack_cmd max]
+    puts [format "closing: setup below %.1f ps: worst %.1f ps, total %.1f ps; hold %.1f ps" [expr {$margin * 1e12}] \
+        [expr {($worst + $margin) * 1e12}] [expr {$shortfall * 1e12}] [expr {$hold_start * 1e12}]]
+    set swaps 0
+    set trials 0
+    set start [clock seconds]
+    set tried {}
+    # The endpoints are taken by name first, and each one's worst path is found again when its turn comes, since a
+    # swap leaves the paths found before it invalid.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $max_endpoints -endpoint_path_count 1 \
+            -slack_max 0 -sort_by_slack] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach endpoint $endpoints {
+        # an endpoint that the swaps before have brought to the margin is passed over
+        if {$shortfall >= 0} break
+        set to [get_pins -quiet $endpoint]
+        if {![llength $to]} {
+            set to [get_ports $endpoint]
+        }
+        set path [lindex [find_timing_paths -path_delay max -to $to -group_path_count 1] 0]
+        if {$path eq "" || [get_property $path slack] >= 0} continue
+        # the path's cells by their stage delays, slowest first
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} {
+                set inst NULL
+            }
+            if {$inst ne "NULL" && $previous ne "" && [get_property $pin direction] eq "output" &&
+                    $arrival - $previous >= $min_stage * 1e12} {
+                set name [[$inst getMaster] getName]
+                if {![string match SDF* $name] && ![string match ICG* $name] && ![[$inst getMaster] isBlock]} {
+                    lappend stages [list [expr {$arrival - $previous}] $inst]
+                }
+            }
+            set previous $arrival
+        }
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            set inst [lindex $stage 1]
+            if {[dict exists $tried [$inst getName]]} continue
+            dict set tried [$inst getName] 1
+            set original [$inst getMaster]
+            set best $original
+            set best_shortfall $shortfall
+            foreach candidate [closing_swap_masters $original $max_steps] {
+                $inst swapMaster $candidate
+                incr trials
+                set candidate_shortfall [closing_shortfall]
+                if {$candidate_shortfall > $best_shortfall + 0.1e-12 && [sta::worst_slack_cmd max] >= $worst &&
+                        [sta::worst_slack_cmd min] >= $floor} {
+                    set best $candidate
+                    set best_shortfall $candidate_shortfall
+                }
+            }
+            $inst swapMaster $best
+            if {$best ne $original} {
+                puts [format "closing: %s %s to %s, total below margin %.1f to %.1f ps" [$inst getName] \
+                    [$original getName] [$best getName] [expr {$shortfall * 1e12}] [expr {$best_shortfall * 1e12}]]
+                set shortfall $best_shortfall
+                set worst [sta::worst_slack_cmd max]
+                incr swaps
+            }
+        }
+    }
+    puts [format "closing: %d swaps of %d tried in %d s, setup below %.1f ps: worst %.1f ps, total %.1f ps; hold %.1f ps" $swaps \
+        $trials [expr {[clock seconds] - $start}] \
+        [expr {$margin * 1e12}] [expr {($worst + $margin) * 1e12}] [expr {$shortfall * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+    return $swaps
+}
+
+set tap_buffers [closing_skew_taps 21.4e-12 23.6e-12 4]
+set partition_removed [closing_take_out_late_partitions 15e-12 15e-12 11.7e-12]
+
+# Hold as in the earlier rounds (eco.tcl): the partitions' cells with 3% more early derate and their clock pins with
+# 15 ps of hold uncertainty during the repair only.
+set partition_cells [get_cells -filter "ref_name == $partition_master" *]
+set partition_clock_pins {}
+dict for {name entry} $rebalance_partitions {
+    lappend partition_clock_pins [lindex $entry 0]
+}
+set_timing_derate -early 0.92 -cell_delay $partition_cells
+set_clock_uncertainty -hold 15 $partition_clock_pins
+repair_timing -hold -hold_margin 5 -setup_margin 20
+unset_clock_uncertainty -hold $partition_clock_pins
+set_timing_derate -early 0.95 -cell_delay $partition_cells
+
+# 12 ps, as the last round's setup margin
+set swaps [closing_swap_setup 12e-12 5e-12 100 20e-12 2]
+puts "closing: $tap_buffers delay buffers in front of taps, $partition_removed taken out in front of partitions, $swaps cell swaps"
