@@ -198,7 +198,7 @@ When ``req_ready`` is low
 - a replay decision is given in this cycle
 - the store queue or the message queue has too few free places, as below
 
-Ready for the next cycle is set from the queues' counts at the start of this cycle, without this cycle's writes. It needs two free places in the bank's four-entry store queue, or three while a store is being decided. It needs two free places in the bank's queue of messages to the shared file, plus one for each message that this cycle may still push: a search or displace of the miss being decided, and a collect or release of the drain. Ready never depends on ``req_valid`` in the same cycle.
+Ready for the next cycle is set from the queues' counts at the start of this cycle, without this cycle's writes. It needs two free places in the bank's four-entry store queue, or three while a store is being decided. It needs two free places in the bank's four-place queue of messages to the shared file, plus one for each message that this cycle may still push: a search or displace of the miss being decided, and a collect or release of the drain. Ready never depends on ``req_valid`` in the same cycle.
 
 Decisions
 ~~~~~~~~~
@@ -263,7 +263,7 @@ Each taken load to the line returns on ``ld_*`` with the bytes of that merged li
 
 The L1 bank presents no miss for a line once it has received that line's last fill beat, and withdraws a held miss to it. It re-executes such an access against its own array. Between the decision on a miss and that beat, a miss to the same line is either taken or replayed as above.
 
-A dedicated line's entry and buffer line are freed at the end of the second cycle after its last fill beat is on ``fill_*``, or at the end of the cycle in which the decision on the last miss that it waits for is on ``req_resp_valid``, whichever is later. A displaced line's buffer line and filter counters are freed at the end of the cycle in which its release enters the bank's message queue, one cycle after the point that frees a dedicated line, or later while the queue is full.
+A dedicated line's entry and buffer line are freed at the end of the second cycle after its last fill beat is on ``fill_*``, or at the end of the cycle in which the decision on the last miss that it waits for is on ``req_resp_valid``, whichever is later. A displaced line's buffer line is freed at the end of the cycle in which its release enters the bank's message queue, one cycle after the point that frees a dedicated line, or later while the queue is full, and its filter counters one cycle after its buffer line.
 
 The L1 bank reuses a load tag only after the load has returned, or after its miss was replayed or cancelled. It performs an access on its own copy of a line only when none of its earlier misses is still waiting for a decision, because a replay would otherwise reorder the two.
 
@@ -362,7 +362,7 @@ The unit is one clock domain with one reset, and the L1 banks are reset with it.
 - A request on the L2 channel that has not been accepted when reset takes effect is withdrawn.
 - Reset cancels a configuration read whose answer has not been accepted. The L2 stops waiting for it and may send a new read to be taken at edge 259 after ``rst_n`` rises or later.
 - Reset stops a BIST run. ``BIST_STATUS`` and ``BIST_FAIL`` read zero after reset.
-- At power-up the L2 request channel is undefined until edge 3 after ``rst_n`` is first sampled low, and the L2 takes no request before then.
+- At power-up the L2 request channel is undefined until edge 3 after ``rst_n`` is first sampled low, and the L2 takes no request up to and including edge 3.
 
 Where requests meet
 -------------------
