@@ -7,13 +7,13 @@ crumhorn_mshr,cell_area_um2,5423.51
 crumhorn_mshr,core_area_um2,118091
 crumhorn_mshr,die_area_um2,118363
 crumhorn_mshr,excepted_endpoints,0
-crumhorn_mshr,exceptions,4
+crumhorn_mshr,exceptions,3
 crumhorn_mshr,hold_slack_ns,-0.01167
 crumhorn_mshr,period_ns,1.25
 crumhorn_mshr,power_mw,141.395
 crumhorn_mshr,setup_slack_ns,0.005865
 crumhorn_mshr,synth_cells,21607
-crumhorn_mshr,timed_endpoints,57105
+crumhorn_mshr,timed_endpoints,64114
 crumhorn_mshr,wire_length_um,752067
 mshr_bank,bench_accept_rate,1
 mshr_bank,bench_bist_cycles,3058
