@@ -1658,3 +1658,48 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 21_top_routed_eco_with_shift_timing
+   * - ``make -j2 THREADS=6 signoff`` in the feb31ad clone on the build folder of run record 21, partition
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     - 0
+     - +1.5
+     -
+     - 0
+     - 30,809
+     - 59.2%
+     - SIGNOFF PASS 29, as in run records 20 and 21; 22_closing_eco_round
+   * - ``make -j2 THREADS=6 signoff`` in the feb31ad clone on the build folder of run record 21, top
+     - ``crumhorn_mshr``
+     - routed ECO closing round, final, sign-off
+     - +12.2
+     - 0
+     - +4.9
+     - 0
+     - 0 markers; sign-off DRC passed
+     - 32,721
+     - 61.6%
+     - closing round read +13.4 ps on its repairs and +12.2 ps extracted (from -56.9); sign-off: setup +12.2 ps at SS, shift +6.26 ns, hold +21.6 ps SS / +4.9 ps FF, drop 1.29% / 1.77%; SIGNOFF FAIL 29 passed, slack failing only on the two setup rows of signoff/pending that had nothing under them; 22_closing_eco_round
+   * - flat timing on the sign-off outputs of the same make
+     - both
+     - sign-off outputs
+     - +12.2
+     -
+     - -2.7
+     -
+     -
+     -
+     -
+     - hold +1.4 ps at SS, -2.7 ps at FF into ``u_bank1`` (func, bist, shift); 1,131 port budget lines over in func at SS, worst 762.8 ps of 600; shift setup +4.43 ns; 22_closing_eco_round
+   * - CI on a clean clone, empty HOME (957 s, 10 of 10 steps), commit 3083735
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 22_closing_eco_round

@@ -6,7 +6,7 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: the partition is signed off; the top is not (setup -56.9 ps at SS in func and bist); flat timing is not met (setup -56.9 ps at SS, hold -14.7 ps at SS and -3.6 ps at FF, the partitions' port budgets). No release is named.** The RTL is frozen (specification, section RTL freeze). The shift mode's constraints leave `scan_en` free, timed as an input against the 10 ns clock, since held at 1 they left every register behind a clock gate unclocked (commit c875c3a); the shift figures of run record 19 and before timed only the registers outside the gates. The partition that `make -j2 THREADS=6` built from an empty build folder at that commit ends in SIGNOFF PASS with 29 checks passed, shift included (setup +6.68 ns at SS, hold +2.0 ps at FF; runs/signoff/mshr_bank.txt, run records 20 and 21). The latest top layout through sign-off is `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b (run record 21), on the grid of commit c51f78f and with the shift constraints of commit c875c3a. The top's sign-off met hold in every mode and corner, setup in shift (+6.20 ns at SS, `scan_en` timed to every register) and the slew limit everywhere, and passed DRC on the new grid, LVS and the function checks; it missed setup at SS by 56.9 ps on 63 endpoints in func and bist, all at the registers of the L2 channel's tap, after the routed ECO's three rounds each read setup met on their estimates and missed it by 43 to 67 ps on their own extraction (SIGNOFF FAIL with 27 checks passed: slack open on setup; electrical failed only on the six slew rows of `signoff/pending`, which had nothing left under them and are removed; the record failed on the setup slack and on two figures that the shift mode's new paths changed, exceptions 4 to 3 and timed endpoints 57,105 to 64,114; runs/signoff/crumhorn_mshr.txt). Flat timing on the same layout: setup -56.9 ps at SS (the top's own path; +124.8 ps across a boundary), hold -14.7 ps at SS and -3.6 ps at FF into bank 6's request inputs, in every mode, and the port budgets overrun. `signoff/pending` lists these misses. Open items are listed below; figures that name older builds are from those builds.
+**Status: both levels are signed off (SIGNOFF PASS at the partition, and at the top on the layout of the routed ECO's closing round); flat timing is not met (hold -2.7 ps at FF into bank 1's request inputs, and the partitions' port budgets). No release is named.** The RTL is frozen (specification, section RTL freeze). The shift mode's constraints leave `scan_en` free, timed as an input against the 10 ns clock, since held at 1 they left every register behind a clock gate unclocked (commit c875c3a); the shift figures of run record 19 and before timed only the registers outside the gates. The partition that `make -j2 THREADS=6` built from an empty build folder at that commit ends in SIGNOFF PASS with 29 checks passed, shift included (setup +6.68 ns at SS, hold +2.0 ps at FF; runs/signoff/mshr_bank.txt, run records 20 to 22). The top's layout is that build's (run record 21: placement, clock, route and the routed ECO's three rounds, on the grid of commit c51f78f) with the routed ECO's closing round of commit feb31ad, run by `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (run record 22). The closing round delayed the L2 channel's tap by three buffers, took one delay buffer out in front of partition 6, added 41 hold buffers and swapped 12 cells, each swap timed on the extracted wires; its repairs read setup +13.4 ps and its own extraction +12.2 ps, where the last round had read -56.9 ps. The top's sign-off on that layout: SIGNOFF PASS with 30 checks passed (setup +12.2 ps at SS, +6.26 ns in shift; hold +21.6 ps at SS and +4.9 ps at FF; slew, DRC, LVS, drop 1.29% and 1.77%, and the record pass; runs/signoff/crumhorn_mshr.txt). Flat timing on the same layout meets setup in every mode (+12.2 ps at SS, +4.43 ns in shift) and hold at SS (+1.4 ps), and misses hold at FF by 2.7 ps into bank 1's request inputs in every mode; the port budgets are overrun (scan_in up to 762.8 ps of 600, and `scan_en` in shift). `signoff/pending` lists these misses. Open items are listed below; figures that name older builds are from those builds.
 
 ## Targets
 
@@ -18,17 +18,17 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 | BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
 | Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
-| Cells, top's own logic | 34,000 | 32,678 after the routed ECO (31,062 before it), flow reports | `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b; runs/21_top_routed_eco_with_shift_timing.rst |
-| Cells, all levels | plan 185,000 | 279,150 (8 partitions of 30,809 routed, top's 32,678 after the routed ECO) | `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b; runs/21_top_routed_eco_with_shift_timing.rst |
+| Cells, top's own logic | 34,000 | 32,721 after the routed ECO's closing round (32,678 after its three rounds, 31,062 before them), flow reports and `make own-check-size` | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
+| Cells, all levels | plan 185,000 | 279,193 (8 partitions of 30,809 routed, top's 32,721 after the routed ECO) | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | routed build signed off at commit 8516659; runs/02_placement.rst, runs/06_partition_routed.rst |
 | Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400; size and goals pass) | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder, runs/signoff/crumhorn_mshr.txt |
-| SLVT share, each level | at most 28% | 11.5% partition routed, 17.9% top after the routed ECO (flow reports, fill cells left out) | `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b; runs/21_top_routed_eco_with_shift_timing.rst |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 17.9% top after the routed ECO (flow reports, fill cells left out) | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
 | Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold (shift: +6.68 ns setup at SS, +2.0 ps hold at FF, every register timed) | full `signoff run signoff/mshr_bank.toml` on the partition that `make -j2 THREADS=6` built in a clean clone of commit c875c3a on an empty build folder, runs/signoff/mshr_bank.txt, runs/20_shift_mode_timing_every_register.rst |
-| Setup and hold in every mode, top, extracted | met | not met: setup -56.9 ps at SS on 63 endpoints (func, bist), +6.20 ns in shift; hold met in every mode and corner (+14.5 ps at SS, +4.0 ps at FF); slew met in every mode and corner | full `signoff run` at the top in `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/signoff/crumhorn_mshr.txt, runs/21_top_routed_eco_with_shift_timing.rst |
-| Setup and hold in every mode, flat, extracted | met | not met: setup -56.9 ps at SS (func, bist; +124.8 ps across a boundary; +4.43 ns in shift); hold -14.7 ps at SS and -3.6 ps at FF across the boundary into bank 6's request inputs, in func, bist and shift | `scripts/flat_timing.sh` (`FLAT_JOBS=3`) on the sign-off outputs of `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/flat_timing/, runs/21_top_routed_eco_with_shift_timing.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/21_top_routed_eco_with_shift_timing.rst |
+| Setup and hold in every mode, top, extracted | met | met: setup +12.2 ps at SS (func, bist), +6.26 ns in shift; hold +21.6 ps at SS and +4.9 ps at FF in every mode; slew met in every mode and corner | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, and again after the two setup rows of `signoff/pending` were removed, runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst |
+| Setup and hold in every mode, flat, extracted | met | not met: setup met (+12.2 ps at SS in func and bist, +124.8 ps across a boundary; +4.43 ns in shift); hold +1.4 ps at SS, and -2.7 ps at FF from `b1_req_data[48]` into bank 1, in func, bist and shift | make's own `scripts/flat_timing.sh` step on the sign-off outputs of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, runs/flat_timing/, runs/22_closing_eco_round.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% in its sign-off; top 1.29% on VDD and 1.77% on VSS in the sign-off command's drop check at 142 mW, on the routed top with the grid of commit c51f78f | full `signoff run` at each level in `make -j2 THREADS=6 signoff` continued in the clone of run record 20 (an empty build folder at commit c875c3a) at commit 2a9ac6b, runs/signoff/, runs/21_top_routed_eco_with_shift_timing.rst |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% in its sign-off; top 1.29% on VDD and 1.77% on VSS in the sign-off command's drop check at 142 mW, on the routed top with the grid of commit c51f78f | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, runs/signoff/, runs/22_closing_eco_round.rst |
 | Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) and at the partition in the same run (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1; both checks passed again in the full `signoff run` at each level in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder (runs/signoff/), which the counts above were not read from |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f and `bash .ci/run` on a clean clone at commit 21b4ba1; the full partition run at commit bbdc900, doc/verification.rst; both checks passed again in the full `signoff run` at each level in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder (runs/signoff/), which the counts above were not read from |
 
@@ -36,11 +36,10 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 ## Open
 
-- Setup at the top (run record 21, the build of commit c875c3a continued at commit 2a9ac6b): -56.9 ps at SS on 63 endpoints in func and bist, every one at the registers of the L2 channel's tap (`tap_l2`), worst from `gen_fill_pair[0].u_fill_retime.reset_n` through the synchronous reset's buffers into `u_l2_response.outstanding[5]`, and from `l2_req_ready` into `l2_req_addr[*]`. Those registers are clocked about 95 ps before the registers that launch into them; the ECO's tap balance adds delay only to a tap more than 30 ps before the top registers' mean. The routed ECO's rounds read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps): a clock net that a round changes is timed on a placement estimate, which put `tap_l2` 49 ps later in round 2 than its route does. Slew, met in every mode and corner, no longer misses (the last round's slew repair from 80% of the limit, commit b045a83).
-- Flat timing (run record 21, the build of commit c875c3a continued at commit 2a9ac6b): setup -56.9 ps at SS, the top's own path above; hold -14.7 ps at SS from `b6_req_addr[8]` into `u_bank6/lookup_addr[2]` and -3.6 ps at FF from `b6_req_addr[22]` into `u_bank6/lookup_addr[16]`, in func, bist and shift. The top's sign-off reads +14.5 ps on the same pin at SS: flat timing takes the port delays' reference register from all registers (here one in `u_bank1`), the top's sign-off from the top's, and at SS the partitions are clocked 3.4 to 56.0 ps before the top's registers, since the ECO's balance holds them within 10 ps after it at FF and the delay cells in front of their pins add about twice as much at SS. Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19).
-- Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 21, the build of commit c875c3a continued at commit 2a9ac6b): 1,009 port lines over at SS in func, worst scan inputs up to 763.0 ps of 600, scan outputs 708.4 ps, `req_tag[6]` of bank 3 707.1 ps of 540, `bist_addr[5]` 687.7 ps, shared-file responses 664.1 ps. In shift, `scan_en` reaches the partitions up to 2,852.8 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
-- The top's record (`runs/signoff.csv`) still holds exceptions 4 and timed endpoints 57,105; with the shift constraints of commit c875c3a the top's sign-off counts 3 and 64,114 (run record 21), as the partition's did in run record 20. A run with `--only exceptions,constrained --record` was stopped by its 25-minute time-out before it printed a result.
-- `signoff run --release`: the partition passed on the build of run record 18 (runs/signoff/mshr_bank_release.txt); at the top it was not run on this layout, which fails setup.
+- Flat hold at FF (run record 22, the closing round's layout): -2.7 ps from `b1_req_data[48]` into `u_bank1/u_request.decision_data[48]`, in func, bist and shift; the top's sign-off meets hold at FF by +4.9 ps, and the partition's view reads hold at the request inputs better than flat timing does. Flat hold at SS is met (+1.4 ps, from -14.7 ps in run record 21) since the closing round took a delay buffer out in front of partition 6, the latest partition at SS; flat timing takes the port delays' reference from all registers, most of them the partitions', and the top's sign-off from the top's. At SS the partitions are clocked 22.7 to 64.1 ps before the top's registers, at FF -10.3 to +4.0 ps (runs/clock/route.txt). Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19), the closing round's partition step (22).
+- Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 22): 1,131 port lines over at SS in func, worst `scan_in[3]` of bank 0 at 762.8 ps of 600 (760.3 ps in run record 19, 763.0 in run record 21), `bist_addr[0]` 729.7 ps, shared-file responses 729.2 ps, `req_tag[6]` of bank 3 706.9 ps of 540. The closing round's change in front of partition 6 put more of bank 6's inputs over (1,009 lines in run record 21). In shift, `scan_en` reaches the partitions up to 2,853.0 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns, and a budget that fits would change the partition's constraints and so its whole layout. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
+- The routed ECO's three rounds still time the nets they change on placement estimates, clock nets among them; on the build of run record 21 they read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps). The closing round (run record 22) repairs what they leave, timing its swaps on the extracted wires. The rounds themselves are unchanged, since the layout was kept.
+- `signoff run --release`: the partition passed on the build of run record 18 (runs/signoff/mshr_bank_release.txt); at the top it was not run on this layout, whose flat timing misses are open in `signoff/pending`.
 - The clock stage's structure: the centre tap holds a copy of its tap buffer (`clone_1_clkbuf_tap_centre`) in the east column that drives the reset pipeline's registers, which stand in no region, and its leaf delays were stacked on one inner buffer; the ECO mends the second on the extracted wires, the first is left as it is (run record 15).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
@@ -62,12 +61,12 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
-- Test command: `bash .ci/run` (10 of 10 steps passing in 874 s on a clean clone with an empty HOME at commit 8d54c7d, with the machine to itself; 971 s at 2a9ac6b beside the top's routed ECO and the partition's sign-off on 6 threads each). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks, `signoff run --early` at the partition, and `make test-checks` on that placement (each own check on its bad case from `tests/cases/`, the constraint check's in shift among them, and the routed ECO's partition balance choice, `tests/balance_choose_test.tcl`, with its bad case). Mutants run at the top only, where the draw covers the partition's modules too.
+- Test command: `bash .ci/run` (10 of 10 steps passing in 957 s on a clean clone with an empty HOME at commit 3083735, beside the top's routed ECO on 6 threads; 874 s at 8d54c7d with the machine to itself). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks, `signoff run --early` at the partition, and `make test-checks` on that placement (each own check on its bad case from `tests/cases/`, the constraint check's in shift among them, and the routed ECO's partition balance choice, `tests/balance_choose_test.tcl`, with its bad case). Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says). With `make -j2` the partition's sign-off (`make mshr_bank-signoff`) runs beside the top's stages; the top's sign-off takes `SIGNOFF_JOBS` jobs (12). In the run of record 16 the partition took 82 minutes to its views, the top's detailed route 40 and its three ECO rounds 1 h 58 min, on 6 threads; in that of record 17 the three ECO rounds took 1 h 58 min and the top's sign-off 41 minutes; in that of record 18 the rounds took 2 h 13 min and the top's sign-off 36 minutes; in that of record 19, from an empty build folder, the partition took 59 minutes to its views, the top 31 minutes from there to its hold stage, 44 to its detailed route and 2 h 24 min for the three ECO rounds (1 h 18 min for the first, which routed twice after DRT-1231). In that of records 20 and 21, on a slower machine, the partition took 116 minutes to its views, the top's detailed route 86, the three ECO rounds 4 h 14 min (1 h 33 min, 1 h 24 min and 1 h 17 min), the top's sign-off 57 minutes, and the six flat timing sessions 17 minutes side by side, three at a time, beside the top's sign-off.
 - `make handoff`: for each level from its final database, GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, undriven ports, the final SPEF), the netlist, SPEF and a stand-alone SDC for each mode, under `build/handoff/`; the die's pin order is generated again by `scripts/pin_order.tcl` and compared with `doc/pin_order.csv`. The integration notes are in `doc/integration.rst`.
-- `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl` and the clock repairs in `flow/crumhorn_mshr/clock_repair.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before, and the constraints after them. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, brings each partition to the top's registers at SS and FF by a mix of BUFx4_ASAP7_75t_L and BUFx2_ASAP7_75t_R in front of its clock pin (with delay buffers taken out there first where that comes nearer, in the same round as cells are added), at most 10 ps late at FF, moves leaf delays stacked on an inner clock buffer in front of its own registers, gives a long register leaf or a leaf whose clock pin slew is over 62 ps at SS copies of its driver, and delays a port register clocked more than 30 ps before the registers' mean; then it repairs slew (on the extracted wires), capacitance, setup and hold (the partitions' clock-to-output arcs at 0.92 early derate, and 15 ps of hold uncertainty at their clock pins against the constraints' 8 ps, in the hold repair; the latter from commit 3216e2f, first through make in run record 19), timing the nets it changes on placement estimates, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally; the final stage fills and extracts `6_2_drt.odb` (run records 12, 14 to 18). The last round leaves the clock as it is and repairs setup with 12 ps of margin and slew from 80% of the limit with a 15% design margin (commit b045a83, not yet run through make).
+- `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl` and the clock repairs in `flow/crumhorn_mshr/clock_repair.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before, and the constraints after them. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, brings each partition to the top's registers at SS and FF by a mix of BUFx4_ASAP7_75t_L and BUFx2_ASAP7_75t_R in front of its clock pin (with delay buffers taken out there first where that comes nearer, in the same round as cells are added), at most 10 ps late at FF, moves leaf delays stacked on an inner clock buffer in front of its own registers, gives a long register leaf or a leaf whose clock pin slew is over 62 ps at SS copies of its driver, and delays a port register clocked more than 30 ps before the registers' mean; then it repairs slew (on the extracted wires), capacitance, setup and hold (the partitions' clock-to-output arcs at 0.92 early derate, and 15 ps of hold uncertainty at their clock pins against the constraints' 8 ps, in the hold repair; the latter from commit 3216e2f, first through make in run record 19), timing the nets it changes on placement estimates, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally (run records 12, 14 to 18). The last round leaves the clock as it is and repairs setup with 12 ps of margin and slew from 80% of the limit with a 15% design margin (commit b045a83). A closing round (`6_3_close`, `flow/crumhorn_mshr/closing_eco.tcl`, commit feb31ad), whose database the final stage fills and extracts, then changes only what it can time without long estimated wires: a tap whose registers end failing paths gets a chain of BUFx4 in front of its own buffer, as many as balance the worst setup slack of the paths into its registers against that of the paths out of them; a partition clocked more than 15 ps after the partitions' mean at SS loses one delay buffer from inside the chain in front of its pin; hold is repaired as in the rounds; and setup is repaired by cell swaps alone, each timed on the extracted wires, which a swap keeps (no buffer for setup or slew).
 - Port budgets in the top's flow: the top's placement, clock, global-route and hold stages read a budget view of the partition (`scripts/budget_view.py`, built by make as `build/mshr_bank/views/budget_SS.lib`), its SS view with each input's setup and each output's clock-to-output delay held to the specification's port budgets, scan ports left out, so that their repairs time the top's share of each boundary path; the routed ECO, the final stage, sign-off, flat timing and the hand-off read the partition's own views (run record 18). Commit a27ef5d added it; run record 19 is its first run through make.
 - `make mshr_bank-check`: the partition's floorplan check and the constraint check (`scripts/check_constraints.sh`) in func, bist, shift and flow on its placement; the latter fails on an unconstrained endpoint, a register whose data pins no clock edge times, or a constraint that matches nothing.
 - `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, the top's drop check on the top's sign-off output, and their bad cases.
-- The top's static drop is judged by `scripts/top_ir.py` (`make own-check-ir`). Up to the layout of run record 19 it stood in for the sign-off command's drop check, whose two items were open as 'tool:' rows in `signoff/pending`; commit c51f78f removed those rows with the stronger grid, and on the routed top of run record 21 the command's own check reads 1.29% on VDD and 1.77% on VSS and passes. The command's solver takes each partition's current in at the middle of its full-height supply pins, and so reads 4.24% and 5.31% where the same layout, powers and bumps with the pins cut into 5.4 um pieces read 1.01% and 1.21% on the first-pass layout (1.01% and 1.22% on the whole route); with the pins left whole, the own check reads the command's figures to the digit (runs/09_top_signoff_and_sparser_band.rst, runs/10_top_full_route_and_routed_round.rst).
+- The top's static drop is judged by `scripts/top_ir.py` (`make own-check-ir`). Up to the layout of run record 19 it stood in for the sign-off command's drop check, whose two items were open as 'tool:' rows in `signoff/pending`; commit c51f78f removed those rows with the stronger grid, and on the routed top of run records 21 and 22 the command's own check reads 1.29% on VDD and 1.77% on VSS and passes. The command's solver takes each partition's current in at the middle of its full-height supply pins, and so reads 4.24% and 5.31% where the same layout, powers and bumps with the pins cut into 5.4 um pieces read 1.01% and 1.21% on the first-pass layout (1.01% and 1.22% on the whole route); with the pins left whole, the own check reads the command's figures to the digit (runs/09_top_signoff_and_sparser_band.rst, runs/10_top_full_route_and_routed_round.rst).
 - `make model`: the protocol model checks, outside CI.
