@@ -20,7 +20,7 @@ Run record 21 ended with setup -56.9 ps at SS at the top, all at the registers o
   tree's trunk is driven by BUFx2 and BUFx3 cells over long wires (``place10167``, ``place10166``, ``place8069``,
   ``place8067``, 98 to 112 ps each at SS).
 - ``tap_l2``'s registers are clocked before the top registers' mean (29.9 ps on the first round's extracted wires,
-  as the second round read them), and 87.7 ps before the fill retime register that launches into them at SS,
+  as the second round read them, and 28.9 ps on the last round's, read afterwards with the ECO's own measure), and 87.7 ps before the fill retime register that launches into them at SS,
   counting the derates (launch 558.1 ps late, capture 470.4 ps early). The second round read the tap
   29.9 ps early, inside the tap balance's 30 ps, with the net that feeds the tap's delay chain on an estimate 49 ps
   slower than its route.
@@ -102,7 +102,9 @@ The three rounds' databases were kept. Commit feb31ad changes ``flow/lib/routed_
 ``flow/lib/final.tcl`` (the database by ``FINAL_FROM``, ``6_2_drt`` unless named), which are inputs of the three
 rounds and of the partition's final stage; what those stages run is the same. Their stamps were written anew by
 their own recipes, and ``make -t`` marked their databases and the stages before them up to date instead of running
-them again (08:36 and 08:41).
+them again (08:36 and 08:41). Commit 0000000 later corrected a figure in a comment of ``closing_eco.tcl``; the
+closing round's stamp was written anew in the same way and its database and the stages after it marked up to date
+with ``make -t`` (11:50), so the layout signed off below is the one that ran.
 
 The closing round in make
 -------------------------

@@ -5,10 +5,11 @@
 # build of commit c875c3a the last round read +12.1 ps of setup at SS on its estimates and -56.9 ps on its own
 # extraction (run record 21): its slew buffers on the reset tree from gen_fill_pair[0].u_fill_retime.reset_n, new
 # nets up to 60 um long, were timed too fast, and the L2 channel's tap (tap_l2), which that tree reaches, was clocked
-# about 40 ps before the top registers' mean. The second round had left that tap alone, since the tap balance acts
-# only on taps more than 30 ps early, and it read the tap 29.9 ps early with the net that feeds its delay chain on an
-# estimate (88.8 ps against 39.7 extracted). This round therefore changes as little as it can, and only where the
-# change can be timed without long estimated wires:
+# 28.9 ps before the top registers' mean (its registers' mean late arrival at SS on the last round's extracted wires)
+# and 87.7 ps before the fill retime register that launches the worst path, counting the derates. The second round
+# had left that tap alone, since the tap balance acts only on taps more than 30 ps early, and it read the tap 29.9 ps
+# early with the net that feeds its delay chain on an estimate (88.8 ps against 39.7 extracted). This round therefore
+# changes as little as it can, and only where the change can be timed without long estimated wires:
 # - a tap whose registers end paths that miss setup gets delay buffers in a chain directly in front of its own
 #   buffer, as many as balance the worst setup slack of the paths into its registers against that of the paths
 #   out of them (useful skew); the chain's nets are a few microns long;
