@@ -102,7 +102,7 @@ The three rounds' databases were kept. Commit feb31ad changes ``flow/lib/routed_
 ``flow/lib/final.tcl`` (the database by ``FINAL_FROM``, ``6_2_drt`` unless named), which are inputs of the three
 rounds and of the partition's final stage; what those stages run is the same. Their stamps were written anew by
 their own recipes, and ``make -t`` marked their databases and the stages before them up to date instead of running
-them again (08:36 and 08:41). Commit 0000000 later corrected a figure in a comment of ``closing_eco.tcl``; the
+them again (08:36 and 08:41). Commit 55bc657 later corrected a figure in a comment of ``closing_eco.tcl``; the
 closing round's stamp was written anew in the same way and its database and the stages after it marked up to date
 with ``make -t`` (11:50), so the layout signed off below is the one that ran.
 
