@@ -218,3 +218,30 @@ ended failed on ``crumhorn_mshr`` (the two pending rows) and ``flat_timing``.
 
 Picture: ``runs/crumhorn_mshr_route.png`` is the final database (``flow/lib/route_image.tcl``); run record 21's is
 now ``runs/crumhorn_mshr_route_21.png``.
+
+The top's sign-off again
+------------------------
+
+``signoff run signoff/crumhorn_mshr.toml -j 12`` on the same final database, from 11:45 to 12:48, after the two
+setup rows were removed from ``signoff/pending`` (commit e269011): SIGNOFF PASS with 30 checks passed
+(``runs/signoff/crumhorn_mshr.txt``), with the same figures (setup +12.2 ps at SS, hold +4.9 ps at FF, 141.55 mW, cell
+area 5,405 um2, 741,733 um of wire).
+
+Not run
+-------
+
+No further ECO round ran after the closing round: a round with its route takes about 86 minutes here, and its
+sign-off and flat timing another hour. ``signoff run --release`` was not run at the top, since flat timing's misses
+are open in ``signoff/pending``.
+
+Follow-up
+---------
+
+- Flat hold at FF into bank 1's request inputs (-2.7 ps) and the budget of bank 0's ``scan_in[3]`` (2.5 ps over
+  the figure of run record 19): a hold repair that reads flat timing's reference, or a swap on that scan path, in a
+  closing round.
+- ``scan_en`` in shift uses up to 2,853.0 ps of the partition's 600 ps: a shift budget that fits the top's tree
+  changes the partition's constraints and so its layout.
+- The rounds before the closing round: time the nets that a round changes, clock nets among them, on their routes
+  or leave clock changes to rounds whose repairs follow on the extracted wires; the closing round's swaps show that
+  repairs timed on the extracted wires land within about 1 ps (+13.4 ps read, +12.2 ps after the route).

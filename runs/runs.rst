@@ -1703,3 +1703,14 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 22_closing_eco_round
+   * - ``signoff run`` at the top again on the same final database, the two setup rows of signoff/pending removed
+     - ``crumhorn_mshr``
+     - sign-off
+     - +12.2
+     - 0
+     - +4.9
+     - 0
+     - sign-off DRC passed
+     - 32,721
+     - 61.6%
+     - SIGNOFF PASS 30; 22_closing_eco_round
