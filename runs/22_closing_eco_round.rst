@@ -245,3 +245,7 @@ Follow-up
 - The rounds before the closing round: time the nets that a round changes, clock nets among them, on their routes
   or leave clock changes to rounds whose repairs follow on the extracted wires; the closing round's swaps show that
   repairs timed on the extracted wires land within about 1 ps (+13.4 ps read, +12.2 ps after the route).
+- ``closing_eco.tcl`` repeats two pieces of the rounds' scripts (the ``duplicates`` tool finds them): the taking out
+  of a delay buffer in front of a partition (``clock_repair.tcl``, ``balance_partitions``) and the hold repair with
+  its derate and uncertainty on the partitions (``eco.tcl``). Shared procedures would change the rounds' inputs,
+  and were left for a build that runs the rounds again.
