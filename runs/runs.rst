@@ -1714,3 +1714,15 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      - 32,721
      - 61.6%
      - SIGNOFF PASS 30; 22_closing_eco_round
+   * - CI on a clean clone, empty HOME (883 s, 10 of 10 steps), commit 64eaef1
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 22_closing_eco_round
