@@ -1658,6 +1658,39 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 21_top_routed_eco_with_shift_timing
+   * - what-if timing on the sign-off outputs of run record 21 (``sta`` with assigned clock buffer delays, top with views and flat)
+     - both
+     - sign-off outputs
+     - -7.7
+     -
+     - -2.5
+     -
+     -
+     -
+     -
+     - ``tap_l2`` +60 ps and one buffer out in front of partition 6: top and flat setup -7.7 ps at SS, flat hold +3.7 ps SS / -2.5 ps FF, worst budget 759.9 ps; other trials in the record; 22_closing_eco_round
+   * - closing round's repairs without routing on run record 21's last round (``6_2_drt``), commit feb31ad's script
+     - ``crumhorn_mshr``
+     - repairs on the extracted wires
+     - +13.4
+     - 0
+     - +5.0
+     -
+     -
+     - 32,721
+     - 61.6%
+     - 3 buffers in front of ``tap_l2``, 1 taken out in front of partition 6, 41 hold buffers, 12 swaps of 382 tried; 22_closing_eco_round
+   * - ``signoff run signoff/crumhorn_mshr.toml --only exceptions,constrained --record -j 3`` on run record 21's final database
+     - ``crumhorn_mshr``
+     - record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - exceptions 3, timed endpoints 64,114 written to runs/signoff.csv (commit 8da1c18), 62 minutes; 22_closing_eco_round
    * - ``make -j2 THREADS=6 signoff`` in the feb31ad clone on the build folder of run record 21, partition
      - ``mshr_bank``
      - sign-off

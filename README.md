@@ -12,33 +12,33 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
-| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
-| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 (the bench's `bist_cycles`: from the start packet to the answer of the `BIST_FAIL` read after its first run, which starts with a load outstanding in each bank) | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
-| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
-| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 (runs/signoff/crumhorn_mshr.txt), and `bash .ci/run` on a clean clone at commit 732f01b |
+| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 (the bench's `bist_cycles`: from the start packet to the answer of the `BIST_FAIL` read after its first run, which starts with a load outstanding in each bank) | bench `+test=bist`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
 | Cells, top's own logic | 34,000 | 32,721 after the routed ECO's closing round (32,678 after its three rounds, 31,062 before them), flow reports and `make own-check-size` | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
 | Cells, all levels | plan 185,000 | 279,193 (8 partitions of 30,809 routed, top's 32,721 after the routed ECO) | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | routed build signed off at commit 8516659; runs/02_placement.rst, runs/06_partition_routed.rst |
-| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400; size and goals pass) | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder, runs/signoff/crumhorn_mshr.txt |
+| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400; size and goals pass) | full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst) |
 | SLVT share, each level | at most 28% | 11.5% partition routed, 17.9% top after the routed ECO (flow reports, fill cells left out) | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
-| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold (shift: +6.68 ns setup at SS, +2.0 ps hold at FF, every register timed) | full `signoff run signoff/mshr_bank.toml` on the partition that `make -j2 THREADS=6` built in a clean clone of commit c875c3a on an empty build folder, runs/signoff/mshr_bank.txt, runs/20_shift_mode_timing_every_register.rst |
+| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold (shift: +6.68 ns setup at SS, +2.0 ps hold at FF, every register timed) | full `signoff run signoff/mshr_bank.toml` on the partition that `make -j2 THREADS=6` built in a clean clone of commit c875c3a on an empty build folder, again in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on that build folder, runs/signoff/mshr_bank.txt, runs/20_shift_mode_timing_every_register.rst, runs/22_closing_eco_round.rst |
 | Setup and hold in every mode, top, extracted | met | met: setup +12.2 ps at SS (func, bist), +6.26 ns in shift; hold +21.6 ps at SS and +4.9 ps at FF in every mode; slew met in every mode and corner | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, and again after the two setup rows of `signoff/pending` were removed, runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst |
 | Setup and hold in every mode, flat, extracted | met | not met: setup met (+12.2 ps at SS in func and bist, +124.8 ps across a boundary; +4.43 ns in shift); hold +1.4 ps at SS, and -2.7 ps at FF from `b1_req_data[48]` into bank 1, in func, bist and shift | make's own `scripts/flat_timing.sh` step on the sign-off outputs of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, runs/flat_timing/, runs/22_closing_eco_round.rst |
 | Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
 | Static IR drop | 3% (2% top, 1% partition) | partition 0.66% in its sign-off; top 1.29% on VDD and 1.77% on VSS in the sign-off command's drop check at 142 mW, on the routed top with the grid of commit c51f78f | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, runs/signoff/, runs/22_closing_eco_round.rst |
-| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f (runs/signoff/crumhorn_mshr.txt) and at the partition in the same run (runs/signoff/mshr_bank.txt), and `bash .ci/run` on a clean clone at commit 21b4ba1; both checks passed again in the full `signoff run` at each level in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder (runs/signoff/), which the counts above were not read from |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at the top in `make signoff` from a clean checkout of commit 0a4222f and `bash .ci/run` on a clean clone at commit 21b4ba1; the full partition run at commit bbdc900, doc/verification.rst; both checks passed again in the full `signoff run` at each level in `make -j2 THREADS=6 signoff` in a clean checkout of commit cf6cc16 on an empty build folder (runs/signoff/), which the counts above were not read from |
+| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, the top's run again on the same database (runs/signoff/, runs/22_closing_eco_round.rst) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, the top's run again on the same database (runs/signoff/, runs/22_closing_eco_round.rst); doc/verification.rst |
 
 Figures from the bench come from `signoff run` at the top. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty, or from `signoff run` where the run says so. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
 
 ## Open
 
-- Flat hold at FF (run record 22, the closing round's layout): -2.7 ps from `b1_req_data[48]` into `u_bank1/u_request.decision_data[48]`, in func, bist and shift; the top's sign-off meets hold at FF by +4.9 ps, and the partition's view reads hold at the request inputs better than flat timing does. Flat hold at SS is met (+1.4 ps, from -14.7 ps in run record 21) since the closing round took a delay buffer out in front of partition 6, the latest partition at SS; flat timing takes the port delays' reference from all registers, most of them the partitions', and the top's sign-off from the top's. At SS the partitions are clocked 22.7 to 64.1 ps before the top's registers, at FF -10.3 to +4.0 ps (runs/clock/route.txt). Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19), the closing round's partition step (22).
-- Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 22): 1,131 port lines over at SS in func, worst `scan_in[3]` of bank 0 at 762.8 ps of 600 (760.3 ps in run record 19, 763.0 in run record 21), `bist_addr[0]` 729.7 ps, shared-file responses 729.2 ps, `req_tag[6]` of bank 3 706.9 ps of 540. The closing round's change in front of partition 6 put more of bank 6's inputs over (1,009 lines in run record 21). In shift, `scan_en` reaches the partitions up to 2,853.0 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns, and a budget that fits would change the partition's constraints and so its whole layout. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
-- The routed ECO's three rounds still time the nets they change on placement estimates, clock nets among them; on the build of run record 21 they read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps). The closing round (run record 22) repairs what they leave, timing its swaps on the extracted wires. The rounds themselves are unchanged, since the layout was kept.
+- Flat hold at FF (run record 22: `make -j2 THREADS=6 signoff` at commit feb31ad on the build folder of run record 21, the closing round's layout): -2.7 ps from `b1_req_data[48]` into `u_bank1/u_request.decision_data[48]`, in func, bist and shift; the top's sign-off meets hold at FF by +4.9 ps, and the partition's view reads hold at the request inputs better than flat timing does. Flat hold at SS is met (+1.4 ps, from -14.7 ps in run record 21) since the closing round took a delay buffer out in front of partition 6, the latest partition at SS; flat timing takes the port delays' reference from all registers, most of them the partitions', and the top's sign-off from the top's. At SS the partitions are clocked 22.7 to 64.1 ps before the top's registers, at FF -10.3 to +4.0 ps (runs/clock/route.txt). Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19), the closing round's partition step (22).
+- Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 22, the same build at commit feb31ad): 1,131 port lines over at SS in func, worst `scan_in[3]` of bank 0 at 762.8 ps of 600 (760.3 ps in run record 19, 763.0 in run record 21), `bist_addr[0]` 729.7 ps, shared-file responses 729.2 ps, `req_tag[6]` of bank 3 706.9 ps of 540. The closing round's change in front of partition 6 put more of bank 6's inputs over (1,009 lines in run record 21). In shift, `scan_en` reaches the partitions up to 2,853.0 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns, and a budget that fits would change the partition's constraints and so its whole layout. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
+- The routed ECO's three rounds still time the nets they change on placement estimates, clock nets among them; on the build of run record 21 (commit c875c3a, continued at 2a9ac6b) they read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps). The closing round (commit feb31ad, run record 22) repairs what they leave, timing its swaps on the extracted wires. The rounds themselves are unchanged, since the layout was kept.
 - `signoff run --release`: the partition passed on the build of run record 18 (runs/signoff/mshr_bank_release.txt); at the top it was not run on this layout, whose flat timing misses are open in `signoff/pending`.
 - The clock stage's structure: the centre tap holds a copy of its tap buffer (`clone_1_clkbuf_tap_centre`) in the east column that drives the reset pipeline's registers, which stand in no region, and its leaf delays were stacked on one inner buffer; the ECO mends the second on the extracted wires, the first is left as it is (run record 15).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
