@@ -1759,3 +1759,15 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 22_closing_eco_round
+   * - CI on a clean clone, empty HOME (955 s, 10 of 10 steps), commit f9f80c6
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 22_closing_eco_round
