@@ -1,31 +1,18 @@
 # Closing round of the routed ECO (flow/lib/routed_eco.tcl with ECO_SCRIPT=closing_eco.tcl), on the extracted wires
 # of the last round (6_2_drt); its database is the one that the final stage reads.
 #
-# The rounds before it (eco.tcl) time every net that they change on a placement estimate until it is routed. On the
-# build of commit c875c3a the last round read +12.1 ps of setup at SS on its estimates and -56.9 ps on its own
-# extraction (run record 21): its slew buffers on the reset tree from gen_fill_pair[0].u_fill_retime.reset_n, new
-# nets up to 60 um long, were timed too fast, and the L2 channel's tap (tap_l2), which that tree reaches, was clocked
-# 28.9 ps before the top registers' mean (its registers' mean late arrival at SS on the last round's extracted wires)
-# and 87.7 ps before the fill retime register that launches the worst path, counting the derates. The second round
-# had left that tap alone, since the tap balance acts only on taps more than 30 ps early, and it read the tap 29.9 ps
-# early with the net that feeds its delay chain on an estimate (88.8 ps against 39.7 extracted). This round therefore
-# changes as little as it can, and only where the change can be timed without long estimated wires:
-# - a tap whose registers end paths that miss setup gets delay buffers in a chain directly in front of its own
-#   buffer, as many as balance the worst setup slack of the paths into its registers against that of the paths
-#   out of them (useful skew); the chain's nets are a few microns long;
-# - a partition whose registers lie far after the other partitions' at SS loses one delay buffer from inside the
-#   chain in front of its pin (both nets beside it are short), since flat timing takes its port delays from the mean
-#   of every register, the partitions' for the most part;
-# - the hold repair of the earlier rounds;
-# - setup is then repaired by cell swaps alone, each timed on the extracted wires: a swap keeps the cell's nets and
-#   their extracted parasitics, and only the new cell's pin loads and delays change. No buffer is added for setup,
-#   and no slew buffer: the last round left every pin at least 42 ps inside the slew limit at SS.
-# What-if timing of the final database of that build (assigned delays on its extracted wires, the top with the
-# partition's views and flat) gave, for tap_l2 about 60 ps later and partition 6 one buffer earlier: top setup -7.7 ps
-# at SS on three endpoints that no clock change reaches, flat hold +3.7 ps at SS and -2.5 ps at FF, and no budget
-# over 760 ps in func and bist. A trial of this script without routing on the last round's database of that build
-# put 3 delay buffers in front of tap_l2, took one out of partition 6's chain, added 41 hold buffers and made 12
-# swaps (382 tried in 119 s), and read setup +13.4 ps and hold +5.0 ps where the round's database read -56.9 and +4.0.
+# The rounds before it (eco.tcl) time every net that they change on a placement estimate until it is routed, and
+# their slew buffers on new nets up to 60 um long were timed too fast (run record 21). This round changes only what
+# it can time without long estimated wires, or what no timed path of the flow's mode crosses:
+# - delay buffers in a chain directly in front of a tap whose registers end paths that miss setup, as many as
+#   balance the worst setup slack into its registers against that out of them (useful skew);
+# - one delay buffer out of the chain in front of a partition whose registers lie far after the others' at SS;
+# - a feed of scan_en to the partitions' pins of its own;
+# - the hold repair of the earlier rounds, with the partitions' pins held to a larger margin;
+# - cell swaps for the partitions' input budgets and for setup, each timed on the extracted wires, which a swap
+#   keeps: only the new cell's pin loads and delays change.
+# No buffer is added for setup, and no slew buffer.
+
 source $flow_dir/$design/clock_balance.tcl
 source $flow_dir/$design/clock_repair.tcl
 set rebalance_added 0
@@ -168,6 +155,190 @@ proc closing_take_out_late_partitions {late_ss early_ff taken_ff} {
     return $removed
 }
 
+# scan_en to the partitions
+# The slew repair strung the top's scan_en load into one chain of buffers along its scan flops and clock gates, and
+# the partitions' pins hung on that chain where it passed, up to 2.3 ns after the port at SS (run record 23), which
+# left the partitions a share of up to 2.85 ns against their budget of 600 ps. Each partition's pin is taken off the chain and fed from the port instead: a
+# buffer beside the port, one above the partition nearest it, and from there one above each partition in turn to
+# the west and to the east, each driving its own partition's pin and the next buffer. A chain buffer that is left
+# without a load is removed, and so on up the chain. In func and bist scan_en is held at 0, and in the flow's mode
+# it has 8 cycles, so no repair of this session times the feed; its slack and budget are read at sign-off and in
+# flat timing.
+proc closing_feed_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient R0
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType SIGNAL
+    [$inst findITerm Y] connect $output
+    return $output
+}
+proc closing_remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set input [[$driver findITerm A] getNet]
+        puts "closing: [$driver getName] drives nothing now and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+proc closing_scan_enable_feed {port_name master_name row_offset} {
+    global partition_master
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set offset [expr {round($row_offset * $dbu)}]
+    set port [$block findBTerm $port_name]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [$box yMin]
+
+    # partitions' pins from west to east, off their old nets
+    set pins {}
+    set old_nets {}
+    foreach inst [query_masters $partition_master] {
+        set iterm [$inst findITerm $port_name]
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $x $y $iterm [$inst getName]]
+        lappend old_nets [$iterm getNet]
+        $iterm disconnect
+    }
+    foreach net $old_nets {
+        closing_remove_unloaded $net
+    }
+    set pins [lsort -integer -index 0 $pins]
+    set nearest 0
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        if {abs([lindex $pins $index 0] - $port_x) < abs([lindex $pins $nearest 0] - $port_x)} {
+            set nearest $index
+        }
+    }
+
+    set feed [closing_feed_buffer ${port_name}_feed_port $master $port_x [expr {$port_y - $offset}] [$port getNet]]
+    lassign [lindex $pins $nearest] x y iterm name
+    set trunk [closing_feed_buffer ${port_name}_feed_$name $master $x [expr {$y + $offset}] $feed]
+    $iterm connect $trunk
+    foreach side [list [lreverse [lrange $pins 0 [expr {$nearest - 1}]]] [lrange $pins [expr {$nearest + 1}] end]] {
+        set previous $trunk
+        foreach entry $side {
+            lassign $entry x y iterm name
+            set previous [closing_feed_buffer ${port_name}_feed_$name $master $x [expr {$y + $offset}] $previous]
+            $iterm connect $previous
+        }
+    }
+    puts "closing: $port_name feeds [llength $pins] partitions from [$port getName] through [expr {[llength $pins] + 1}] buffers"
+    return [expr {[llength $pins] + 1}]
+}
+
+# Port budgets at the partitions' inputs, repaired by cell swaps. A pin's share is its latest arrival at SS less its
+# partition's register mean (the arrival at the partition's clock pin plus the view's insertion delay). Flat timing
+# read bank 0's scan_in[3] 4.2 ps higher on the last build (762.8 against 758.6 ps, run record 23), since its port
+# delays count from another register and it adds the partition's own wire from its pin to its first cell. For each
+# pin whose share is above limit, worst first, the cells of its latest path are tried as in the setup swaps below;
+# a swap stays if it lowers the share without lowering the worst setup slack or the pin's hold slack below
+# hold_floor.
+proc closing_share {pin insertion} {
+    global closing_partition_clock
+    # brings the arrivals up to date after a swap
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex in {"" NULL}} {
+        return ""
+    }
+    set latest ""
+    foreach rise_fall {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $rise_fall max]
+        if {$path ne "NULL" && ($latest eq "" || [$path arrival] > $latest)} {
+            set latest [$path arrival]
+        }
+    }
+    if {$latest eq ""} {
+        return ""
+    }
+    set clock [dict get $closing_partition_clock [get_full_name [$pin instance]]]
+    return [expr {$latest - [rebalance_arrival $clock] - $insertion}]
+}
+proc closing_pin_hold {pin} {
+    set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+    return [expr {$path eq "" ? 1 : [get_property $path slack] * 1e-12}]
+}
+proc closing_budget_swaps {limit hold_floor max_steps min_stage} {
+    global rebalance_partitions closing_partition_clock
+    closing_collect_masters
+    sta::worst_slack_cmd max
+    set insertion [partition_rising_insertion SS]
+    set closing_partition_clock {}
+    set over {}
+    dict for {name entry} $rebalance_partitions {
+        set clock [lindex $entry 0]
+        set inst [$clock instance]
+        dict set closing_partition_clock [get_full_name $inst] $clock
+        foreach pin [get_pins [get_full_name $inst]/*] {
+            if {[get_property $pin direction] ne "input" || $pin eq $clock} continue
+            set share [closing_share $pin $insertion]
+            if {$share ne "" && $share > $limit} {
+                lappend over [list $share $pin]
+            }
+        }
+    }
+    set swaps 0
+    foreach entry [lsort -real -decreasing -index 0 $over] {
+        lassign $entry share pin
+        set start $share
+        set worst [sta::worst_slack_cmd max]
+        set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+        if {$path eq ""} {
+            puts [format "closing: %s uses %.1f ps of its budget at SS, and no timed path ends there" \
+                [get_full_name $pin] [expr {$share * 1e12}]]
+            continue
+        }
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[catch {sta::sta_to_db_inst [$point_pin instance]} inst]} {
+                set inst NULL
+            }
+            if {$inst ne "NULL" && $previous ne "" && [get_property $point_pin direction] eq "output" &&
+                    $arrival - $previous >= $min_stage * 1e12 && ![[$inst getMaster] isBlock]} {
+                lappend stages [list [expr {$arrival - $previous}] $inst]
+            }
+            set previous $arrival
+        }
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            if {$share <= $limit} break
+            set inst [lindex $stage 1]
+            set original [$inst getMaster]
+            set best $original
+            set best_share $share
+            set floor [expr {min([closing_pin_hold $pin], $hold_floor)}]
+            foreach candidate [closing_swap_masters $original $max_steps] {
+                $inst swapMaster $candidate
+                set candidate_share [closing_share $pin $insertion]
+                if {$candidate_share < $best_share - 0.1e-12 && [sta::worst_slack_cmd max] >= $worst &&
+                        [closing_pin_hold $pin] >= $floor} {
+                    set best $candidate
+                    set best_share $candidate_share
+                }
+            }
+            $inst swapMaster $best
+            if {$best ne $original} {
+                set share $best_share
+                incr swaps
+            }
+        }
+        puts [format "closing: %s uses %.1f ps of its budget at SS, %.1f ps after the swaps" [get_full_name $pin] \
+            [expr {$start * 1e12}] [expr {$share * 1e12}]]
+    }
+    return $swaps
+}
+
 # Setup repaired by cell swaps on the extracted wires. For each endpoint whose setup slack is below margin, the
 # worst path's cells other than registers and clock gates are tried, slowest stage first, against every master of
 # the same function and pins that the repairs may use; a swap stays if it raises the total of the shortfalls below
@@ -202,12 +373,9 @@ proc closing_swap_masters {master max_steps} {
     }
     return $found
 }
-proc closing_shortfall {} {
-    return [sta::total_negative_slack_cmd max]
-}
-proc closing_swap_setup {margin hold_floor max_endpoints min_stage max_steps} {
+# the masters the swaps may use, by function
+proc closing_collect_masters {} {
     global closing_masters dont_use_cells
-    # the masters the repairs may use, by function
     set closing_masters {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
@@ -225,6 +393,12 @@ proc closing_swap_setup {margin hold_floor max_endpoints min_stage max_steps} {
             }
         }
     }
+}
+proc closing_shortfall {} {
+    return [sta::total_negative_slack_cmd max]
+}
+proc closing_swap_setup {margin hold_floor max_endpoints min_stage max_steps} {
+    closing_collect_masters
     # the constraints' setup uncertainty, raised by the margin meanwhile
     global flow_dir design
     set file [open $flow_dir/../constraints/$design.sdc]
@@ -315,20 +489,30 @@ proc closing_swap_setup {margin hold_floor max_endpoints min_stage max_steps} {
 
 set tap_buffers [closing_skew_taps 21.4e-12 23.6e-12 4]
 set partition_removed [closing_take_out_late_partitions 15e-12 15e-12 11.7e-12]
+# BUFx12f_ASAP7_75t_SL gave the partitions' pins the earliest scan_en of six buffers tried on placement estimates
+# (shares of 567 to 673 ps at SS, against 597 to 765 ps with BUFx8_ASAP7_75t_L; run record 23)
+set feed_buffers [closing_scan_enable_feed scan_en BUFx12f_ASAP7_75t_SL 2.0]
 
-# Hold as in the earlier rounds (eco.tcl): the partitions' cells with 3% more early derate and their clock pins with
-# 15 ps of hold uncertainty during the repair only.
+# Hold as in the earlier rounds (eco.tcl), the partitions' cells with 3% more early derate, but their clock pins with
+# 27 ps of hold uncertainty, which holds their inputs 24 ps above the constraints' 8 ps with the repair's 5 ps
+# margin. Flat timing of the last build read hold at the partitions' request inputs 17.6 to 20.8 ps below the top's
+# views at FF (run record 23): its port delays count from a register 7.7 ps earlier, and the views leave out the
+# derates on each partition's own clock and data paths. Both stay in place through the swaps below, so that no swap
+# takes a partition's input below that mark.
 set partition_cells [get_cells -filter "ref_name == $partition_master" *]
 set partition_clock_pins {}
 dict for {name entry} $rebalance_partitions {
     lappend partition_clock_pins [lindex $entry 0]
 }
 set_timing_derate -early 0.92 -cell_delay $partition_cells
-set_clock_uncertainty -hold 15 $partition_clock_pins
+set_clock_uncertainty -hold 27 $partition_clock_pins
 repair_timing -hold -hold_margin 5 -setup_margin 20
+
+# 740 ps at the top, 20 ps inside the worst share that flat timing read before (760.3 ps, run record 19), and 12 ps
+# of setup, as the last round's margin
+set budget_swaps [closing_budget_swaps 740e-12 5e-12 2 10e-12]
+set swaps [closing_swap_setup 12e-12 5e-12 100 20e-12 2]
 unset_clock_uncertainty -hold $partition_clock_pins
 set_timing_derate -early 0.95 -cell_delay $partition_cells
-
-# 12 ps, as the last round's setup margin
-set swaps [closing_swap_setup 12e-12 5e-12 100 20e-12 2]
-puts "closing: $tap_buffers delay buffers in front of taps, $partition_removed taken out in front of partitions, $swaps cell swaps"
+puts "closing: $tap_buffers delay buffers in front of taps, $partition_removed taken out in front of partitions,\
+    $feed_buffers feed buffers, $budget_swaps swaps for budgets and $swaps for setup"
