@@ -79,10 +79,11 @@ $(TOP_DIR)/6_2_drt.odb: $(TOP_DIR)/6_2_eco2.odb $(TOP_DIR)/6_2_drt.stamp
 	@mv $(TOP_DIR)/logs/routed_eco.log $(TOP_DIR)/logs/routed_eco_3.log
 
 # The closing round (the same flow/lib/routed_eco.tcl with the repairs of flow/crumhorn_mshr/closing_eco.tcl) reads
-# the last round's extracted wires and changes only what it can time without long estimated wires: delay buffers in
-# a chain in front of a tap, one delay buffer taken out from inside a partition's chain, the hold repair, and cell
-# swaps for setup. On the build of commit c875c3a the last round read +12.1 ps at SS on its estimates and -56.9 ps on
-# its own extraction (run record 21). Its database is the one that the final stage reads.
+# the last round's extracted wires and changes only what it can time without long estimated wires, or what no path
+# of the flow's mode times: delay buffers in a chain in front of a tap, one delay buffer taken out from inside a
+# partition's chain, a scan_en feed to the partitions, the hold repair with the partitions' inputs held for flat
+# timing, and cell swaps for the partitions' input budgets and for setup (run records 22 and 23). Its database is the
+# one that the final stage reads.
 close_inputs = flow/lib/routed_eco.tcl flow/crumhorn_mshr/closing_eco.tcl flow/crumhorn_mshr/clock_balance.tcl \
 	flow/crumhorn_mshr/clock_repair.tcl flow/crumhorn_mshr/route.tcl $(call level_files,crumhorn_mshr)
 $(TOP_DIR)/6_3_close.stamp: private override THREADS = $(TOP_ROUTE_THREADS)

@@ -235,6 +235,28 @@ proc closing_scan_enable_feed {port_name master_name row_offset} {
     return [expr {[llength $pins] + 1}]
 }
 
+# A path's cells other than registers, clock gates and macros whose stages take min_stage or more, slowest first
+proc closing_path_cells {path min_stage} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} {
+            set inst NULL
+        }
+        if {$inst ne "NULL" && $previous ne "" && [get_property $pin direction] eq "output" &&
+                $arrival - $previous >= $min_stage * 1e12} {
+            set name [[$inst getMaster] getName]
+            if {![string match SDF* $name] && ![string match ICG* $name] && ![[$inst getMaster] isBlock]} {
+                lappend stages [list [expr {$arrival - $previous}] $inst]
+            }
+        }
+        set previous $arrival
+    }
+    return [lmap stage [lsort -real -decreasing -index 0 $stages] {lindex $stage 1}]
+}
+
 # Port budgets at the partitions' inputs, repaired by cell swaps. A pin's share is its latest arrival at SS less its
 # partition's register mean (the arrival at the partition's clock pin plus the view's insertion delay). Flat timing
 # read bank 0's scan_in[3] 4.2 ps higher on the last build (762.8 against 758.6 ps, run record 23), since its port
@@ -297,23 +319,8 @@ proc closing_budget_swaps {limit hold_floor max_steps min_stage} {
                 [get_full_name $pin] [expr {$share * 1e12}]]
             continue
         }
-        set stages {}
-        set previous ""
-        foreach point [get_property $path points] {
-            set point_pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {[catch {sta::sta_to_db_inst [$point_pin instance]} inst]} {
-                set inst NULL
-            }
-            if {$inst ne "NULL" && $previous ne "" && [get_property $point_pin direction] eq "output" &&
-                    $arrival - $previous >= $min_stage * 1e12 && ![[$inst getMaster] isBlock]} {
-                lappend stages [list [expr {$arrival - $previous}] $inst]
-            }
-            set previous $arrival
-        }
-        foreach stage [lsort -real -decreasing -index 0 $stages] {
+        foreach inst [closing_path_cells $path $min_stage] {
             if {$share <= $limit} break
-            set inst [lindex $stage 1]
             set original [$inst getMaster]
             set best $original
             set best_share $share
@@ -329,6 +336,8 @@ proc closing_budget_swaps {limit hold_floor max_steps min_stage} {
             }
             $inst swapMaster $best
             if {$best ne $original} {
+                puts [format "closing: %s %s to %s, share %.1f to %.1f ps" [$inst getName] [$original getName] \
+                    [$best getName] [expr {$share * 1e12}] [expr {$best_share * 1e12}]]
                 set share $best_share
                 incr swaps
             }
@@ -434,26 +443,7 @@ proc closing_swap_setup {margin hold_floor max_endpoints min_stage max_steps} {
         }
         set path [lindex [find_timing_paths -path_delay max -to $to -group_path_count 1] 0]
         if {$path eq "" || [get_property $path slack] >= 0} continue
-        # the path's cells by their stage delays, slowest first
-        set stages {}
-        set previous ""
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} {
-                set inst NULL
-            }
-            if {$inst ne "NULL" && $previous ne "" && [get_property $pin direction] eq "output" &&
-                    $arrival - $previous >= $min_stage * 1e12} {
-                set name [[$inst getMaster] getName]
-                if {![string match SDF* $name] && ![string match ICG* $name] && ![[$inst getMaster] isBlock]} {
-                    lappend stages [list [expr {$arrival - $previous}] $inst]
-                }
-            }
-            set previous $arrival
-        }
-        foreach stage [lsort -real -decreasing -index 0 $stages] {
-            set inst [lindex $stage 1]
+        foreach inst [closing_path_cells $path $min_stage] {
             if {[dict exists $tried [$inst getName]]} continue
             dict set tried [$inst getName] 1
             set original [$inst getMaster]
@@ -496,7 +486,7 @@ set feed_buffers [closing_scan_enable_feed scan_en BUFx12f_ASAP7_75t_SL 2.0]
 # Hold as in the earlier rounds (eco.tcl), the partitions' cells with 3% more early derate, but their clock pins with
 # 27 ps of hold uncertainty, which holds their inputs 24 ps above the constraints' 8 ps with the repair's 5 ps
 # margin. Flat timing of the last build read hold at the partitions' request inputs 17.6 to 20.8 ps below the top's
-# views at FF (run record 23): its port delays count from a register 7.7 ps earlier, and the views leave out the
+# views at FF (run record 23): its port delays count from a register 7.2 ps earlier, and the views leave out the
 # derates on each partition's own clock and data paths. Both stay in place through the swaps below, so that no swap
 # takes a partition's input below that mark.
 set partition_cells [get_cells -filter "ref_name == $partition_master" *]
