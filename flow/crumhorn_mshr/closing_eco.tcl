@@ -162,8 +162,10 @@ proc closing_take_out_late_partitions {late_ss early_ff taken_ff} {
 # buffer beside the port, one above the partition nearest it, and from there one above each partition in turn to
 # the west and to the east, each driving its own partition's pin and the next buffer. A chain buffer that is left
 # without a load is removed, and so on up the chain. In func and bist scan_en is held at 0, and in the flow's mode
-# it has 8 cycles, so no repair of this session times the feed; its slack and budget are read at sign-off and in
-# flat timing.
+# it has 8 cycles for setup, so only the hold repair times the feed; its setup and budget are read at sign-off and
+# in flat timing.
+# The output net is named apart from the buffer, since a SPEF node named after a net that shares its name with an
+# instance is read as that instance's pin and lost (OpenSTA warning 1652 on every node of such a net).
 proc closing_feed_buffer {name master x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
@@ -171,7 +173,7 @@ proc closing_feed_buffer {name master x y input} {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType SIGNAL
     [$inst findITerm Y] connect $output
     return $output
