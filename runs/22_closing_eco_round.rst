@@ -216,8 +216,8 @@ run record 19 (763.0 in run record 21); the what-if timing had read 759.9 ps for
 buffer out in front of partition 6 put more of bank 6's lines over (1,131 lines against 1,009). ``make signoff``
 ended failed on ``crumhorn_mshr`` (the two pending rows) and ``flat_timing``.
 
-Picture: ``runs/crumhorn_mshr_route.png`` is the final database (``flow/lib/route_image.tcl``); run record 21's is
-now ``runs/crumhorn_mshr_route_21.png``.
+Picture: ``runs/crumhorn_mshr_route_22.png`` is the final database (``flow/lib/route_image.tcl``); run record 21's is
+``runs/crumhorn_mshr_route_21.png``.
 
 The top's sign-off again
 ------------------------

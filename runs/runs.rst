@@ -1771,3 +1771,80 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 22_closing_eco_round
+   * - scratch ``sta`` sessions on the sign-off outputs of run record 22 (top with views, flat, partition alone in shift at FF)
+     - both
+     - sign-off outputs
+     -
+     -
+     - -2.7
+     -
+     -
+     -
+     -
+     - ``scan_en`` to the partitions along 30 slew buffers, 2,853.0 ps share; views read partition input hold 17.6 to 20.8 ps above flat at FF (668 inputs); bank 0's ``scan_in[3]`` 762.8 ps behind a BUFx3 with 86 ps slew; 23_closing_round_feed_and_flat_hold
+   * - feed buffer trial on placement estimates of run record 22's last round (``6_2_drt``), six buffers
+     - ``crumhorn_mshr``
+     - repairs on the extracted wires
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scan_en`` shares 567 to 673 ps with BUFx12f_ASAP7_75t_SL, 597 to 765 ps with BUFx8_ASAP7_75t_L; 23_closing_round_feed_and_flat_hold
+   * - closing round's repairs without routing on ``6_2_drt``, commit 8a617cb's script (and 3aac342's, the same)
+     - ``crumhorn_mshr``
+     - repairs on the extracted wires
+     - +13.4
+     - 0
+     - +5.0
+     -
+     -
+     - 33,188
+     - 61.6%
+     - 3 buffers in front of ``tap_l2``, 1 out in front of partition 6, 9 feed buffers, 499 hold buffers, 2 budget swaps (bank 0's ``scan_in[3]`` 758.6 to 723.5 ps at the top), 12 setup swaps; 23_closing_round_feed_and_flat_hold
+   * - ``make -j2 THREADS=6 signoff`` in the 8a617cb clone on the build folder of run records 21 and 22, top, stopped in the hand-off
+     - ``crumhorn_mshr``
+     - routed ECO closing round, final
+     - +10.5
+     - 0
+     - +4.3
+     - 0
+     - 0 markers
+     - 33,188
+     - 61.6%
+     - repairs +13.4 / +5.0 ps, extracted +10.5 / +5.0 ps; flat timing of the final SPEF lost the feed nets' nodes (warning 1652, feed nets named as their buffers); stopped at 16:09; 23_closing_round_feed_and_flat_hold
+   * - ``make -j2 THREADS=6 signoff`` in the 88b7ff6 clone on the same build folder, partition
+     - ``mshr_bank``
+     - sign-off
+     - +52.1
+     - 0
+     - +2.0
+     -
+     - 0
+     - 30,809
+     - 59.2%
+     - SIGNOFF PASS 29; 23_closing_round_feed_and_flat_hold
+   * - the same make, top, after the feed nets of the closing round's database were renamed as commit 88b7ff6 names them
+     - ``crumhorn_mshr``
+     - final, sign-off
+     - +10.5
+     - 0
+     - +5.0
+     - 0
+     - 0 markers; sign-off DRC passed
+     - 33,188
+     - 61.6%
+     - SIGNOFF PASS 30: setup +10.5 ps at SS, shift +6.25 ns, hold +21.1 ps SS / +5.0 ps FF, drop 1.29% / 1.77%; 23_closing_round_feed_and_flat_hold
+   * - flat timing on the sign-off outputs of the same make
+     - both
+     - sign-off outputs
+     - +10.5
+     -
+     - +3.7
+     -
+     -
+     -
+     -
+     - setup +10.5 ps SS, hold +9.6 ps SS / +3.7 ps FF in every mode; 1,133 budget lines over in func at SS, worst 731.5 ps; ``scan_en`` in shift up to 762.3 ps; 23_closing_round_feed_and_flat_hold

@@ -6,40 +6,40 @@ Crumhorn-MSHR is the miss-status holding unit of the eight-bank L1 data cache of
 
 ![routed top](runs/crumhorn_mshr_route.png)
 
-**Status: both levels are signed off (SIGNOFF PASS at the partition, and at the top on the layout of the routed ECO's closing round); flat timing is not met (hold -2.7 ps at FF into bank 1's request inputs, and the partitions' port budgets). No release is named.** The RTL is frozen (specification, section RTL freeze). The shift mode's constraints leave `scan_en` free, timed as an input against the 10 ns clock, since held at 1 they left every register behind a clock gate unclocked (commit c875c3a); the shift figures of run record 19 and before timed only the registers outside the gates. The partition that `make -j2 THREADS=6` built from an empty build folder at that commit ends in SIGNOFF PASS with 29 checks passed, shift included (setup +6.68 ns at SS, hold +2.0 ps at FF; runs/signoff/mshr_bank.txt, run records 20 to 22). The top's layout is that build's (run record 21: placement, clock, route and the routed ECO's three rounds, on the grid of commit c51f78f) with the routed ECO's closing round of commit feb31ad, run by `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (run record 22). The closing round delayed the L2 channel's tap by three buffers, took one delay buffer out in front of partition 6, added 41 hold buffers and swapped 12 cells, each swap timed on the extracted wires; its repairs read setup +13.4 ps and its own extraction +12.2 ps, where the last round had read -56.9 ps. The top's sign-off on that layout: SIGNOFF PASS with 30 checks passed (setup +12.2 ps at SS, +6.26 ns in shift; hold +21.6 ps at SS and +4.9 ps at FF; slew, DRC, LVS, drop 1.29% and 1.77%, and the record pass; runs/signoff/crumhorn_mshr.txt). Flat timing on the same layout meets setup in every mode (+12.2 ps at SS, +4.43 ns in shift) and hold at SS (+1.4 ps), and misses hold at FF by 2.7 ps into bank 1's request inputs in every mode; the port budgets are overrun (scan_in up to 762.8 ps of 600, and `scan_en` in shift). `signoff/pending` lists these misses. Open items are listed below; figures that name older builds are from those builds.
+**Status: both levels are signed off (SIGNOFF PASS at the partition and at the top), and flat timing meets setup and hold in every mode; the partitions' port budgets are overrun (worst 762.3 ps of 600, bank 0's `scan_en` in shift). No release is named.** The RTL is frozen (specification, section RTL freeze). The partition is the layout that `make -j2 THREADS=6` built from an empty build folder at commit c875c3a: SIGNOFF PASS with 29 checks passed, shift included (setup +52.1 ps at SS, +6.68 ns in shift; hold +2.0 ps at FF; runs/signoff/mshr_bank.txt, run records 20 to 23). The top is that build's layout through the routed ECO's three rounds (run record 21) with the closing round of commit 8a617cb, whose feed nets carry the names that commit 88b7ff6 gives them (run record 23), signed off in `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on that build folder: SIGNOFF PASS with 30 checks passed (setup +10.5 ps at SS, +6.25 ns in shift; hold +21.1 ps at SS and +5.0 ps at FF; slew, DRC, LVS, drop 1.29% and 1.77%, and the record pass; runs/signoff/crumhorn_mshr.txt). Flat timing on the same layout (runs/flat_timing/) meets setup (+10.5 ps at SS, +6.26 ns in shift) and hold (+9.6 ps at SS, +3.7 ps at FF) in every mode. `signoff/pending` lists the budgets. Open items are listed below; figures that name older builds are from those builds.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
-| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
-| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 (the bench's `bist_cycles`: from the start packet to the answer of the `BIST_FAIL` read after its first run, which starts with a load outstanding in each bank) | bench `+test=bist`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
-| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
-| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| Misses accepted per bank per cycle in bursts | at least 1.0 | 1.000 | bench `+test=workload`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/crumhorn_mshr.txt, runs/23_closing_round_feed_and_flat_hold.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| Bank request to shared-file answer | at most 7 cycles | 7 | bench `+test=shared`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/crumhorn_mshr.txt, runs/23_closing_round_feed_and_flat_hold.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| BIST run of all 16 macros, start packet to last read-back | at most 20,000 cycles | 3,058 (the bench's `bist_cycles`: from the start packet to the answer of the `BIST_FAIL` read after its first run, which starts with a load outstanding in each bank) | bench `+test=bist`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/crumhorn_mshr.txt, runs/23_closing_round_feed_and_flat_hold.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| BIST failures reported per macro | each macro alone | a stuck bit, a stuck byte enable and a row alias each flag only their macro | bench `+test=bist`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/crumhorn_mshr.txt, runs/23_closing_round_feed_and_flat_hold.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
+| Dedicated match and allocate-or-displace in one cycle | next-cycle miss joins | decided in the second cycle, a miss in the next cycle joins | bench `+test=ordering`, full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/crumhorn_mshr.txt, runs/23_closing_round_feed_and_flat_hold.rst), and `bash .ci/run` on a clean clone at commit 64eaef1 |
 | Cells, partition (limit twice the plan) | 42,000 | 30,809 routed | the partition's routed build, signed off at commit 8516659, runs/06_partition_routed.rst |
-| Cells, top's own logic | 34,000 | 32,721 after the routed ECO's closing round (32,678 after its three rounds, 31,062 before them), flow reports and `make own-check-size` | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
-| Cells, all levels | plan 185,000 | 279,193 (8 partitions of 30,809 routed, top's 32,721 after the routed ECO) | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
+| Cells, top's own logic | 34,000 | 33,188 after the routed ECO's closing round (32,678 after its three rounds, 31,062 before them), flow reports and `make own-check-size` | `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22; runs/23_closing_round_feed_and_flat_hold.rst |
+| Cells, all levels | plan 185,000 | 279,660 (8 partitions of 30,809 routed, top's 33,188 after the routed ECO) | `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22; runs/23_closing_round_feed_and_flat_hold.rst |
 | Partition utilization | 54% | 54.4% at placement, 59.2% routed, at 48 by 175 um | routed build signed off at commit 8516659; runs/02_placement.rst, runs/06_partition_routed.rst |
-| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400; size and goals pass) | full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21 (runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst) |
-| SLVT share, each level | at most 28% | 11.5% partition routed, 17.9% top after the routed ECO (flow reports, fill cells left out) | `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
-| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold (shift: +6.68 ns setup at SS, +2.0 ps hold at FF, every register timed) | full `signoff run signoff/mshr_bank.toml` on the partition that `make -j2 THREADS=6` built in a clean clone of commit c875c3a on an empty build folder, again in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on that build folder, runs/signoff/mshr_bank.txt, runs/20_shift_mode_timing_every_register.rst, runs/22_closing_eco_round.rst |
-| Setup and hold in every mode, top, extracted | met | met: setup +12.2 ps at SS (func, bist), +6.26 ns in shift; hold +21.6 ps at SS and +4.9 ps at FF in every mode; slew met in every mode and corner | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, and again after the two setup rows of `signoff/pending` were removed, runs/signoff/crumhorn_mshr.txt, runs/22_closing_eco_round.rst |
-| Setup and hold in every mode, flat, extracted | met | not met: setup met (+12.2 ps at SS in func and bist, +124.8 ps across a boundary; +4.43 ns in shift); hold +1.4 ps at SS, and -2.7 ps at FF from `b1_req_data[48]` into bank 1, in func, bist and shift | make's own `scripts/flat_timing.sh` step on the sign-off outputs of `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, runs/flat_timing/, runs/22_closing_eco_round.rst |
-| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21; runs/22_closing_eco_round.rst |
+| Die | about 2.2 to 1 | 504.5 by 234.6 um, 2.15 to 1 (die_area_um2 1.1836e+05 in the run's figures, against the outline goal of 118,400; size and goals pass) | full `signoff run` at the top on the final database of `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/crumhorn_mshr.txt, runs/23_closing_round_feed_and_flat_hold.rst) |
+| SLVT share, each level | at most 28% | 11.5% partition routed, 17.7% top after the routed ECO (flow reports, fill cells left out) | `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22; runs/23_closing_round_feed_and_flat_hold.rst |
+| Setup and hold in every mode, partition, extracted | met | +52.1 ps setup at SS, +2.0 ps hold (shift: +6.68 ns setup at SS, +2.0 ps hold at FF, every register timed) | full `signoff run signoff/mshr_bank.toml` on the partition that `make -j2 THREADS=6` built in a clean clone of commit c875c3a on an empty build folder, again in `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on that build folder, runs/signoff/mshr_bank.txt, runs/20_shift_mode_timing_every_register.rst, runs/23_closing_round_feed_and_flat_hold.rst |
+| Setup and hold in every mode, top, extracted | met | met: setup +10.5 ps at SS (func, bist), +6.25 ns in shift; hold +21.1 ps at SS and +5.0 ps at FF in every mode; slew met in every mode and corner | full `signoff run` at the top in `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22, runs/signoff/crumhorn_mshr.txt, runs/23_closing_round_feed_and_flat_hold.rst |
+| Setup and hold in every mode, flat, extracted | met | met: setup +10.5 ps at SS in func and bist (+124.1 ps across a boundary), +6.26 ns in shift; hold +9.6 ps at SS and +3.7 ps at FF in every mode | make's own `scripts/flat_timing.sh` step on the sign-off outputs of `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22, runs/flat_timing/, runs/23_closing_round_feed_and_flat_hold.rst |
+| Partition port budgets, flat, all eight instances | 540 ps south, 600 ps north | not met: 1,133 port lines over in func at SS, worst 731.5 ps (bank 7's `scan_in[3]`); in shift `scan_en` up to 762.3 ps (bank 0) | the same flat timing step, runs/flat_timing/, runs/23_closing_round_feed_and_flat_hold.rst |
+| Scan chains balanced within 10% | 10% | 4 chains of 1,262 flops in each partition; 1,704 to 1,705 at the top; all 36 shifted flat on the final database | `make own-checks` in `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22; runs/23_closing_round_feed_and_flat_hold.rst |
 | No BIST cell between macro read data and its first register | none | 128 read data bits of 2 macros drive 128 register D pins and nothing else | `make own-check-macro-read` on the routed partition of commit 8516659, run at commit 409b88c |
-| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% in its sign-off; top 1.29% on VDD and 1.77% on VSS in the sign-off command's drop check at 142 mW, on the routed top with the grid of commit c51f78f | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, runs/signoff/, runs/22_closing_eco_round.rst |
-| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, the top's run again on the same database (runs/signoff/, runs/22_closing_eco_round.rst) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit feb31ad on the build folder of run record 21, the top's run again on the same database (runs/signoff/, runs/22_closing_eco_round.rst); doc/verification.rst |
+| Static IR drop | 3% (2% top, 1% partition) | partition 0.66% in its sign-off; top 1.29% on VDD and 1.77% on VSS in the sign-off command's drop check at 141.6 mW, on the routed top with the grid of commit c51f78f | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22, runs/signoff/, runs/23_closing_round_feed_and_flat_hold.rst |
+| Lines and branches reached | 90% each | 100% and 100% at both levels (911 and 393 points at the top, 551 and 253 in the partition) | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/, runs/23_closing_round_feed_and_flat_hold.rst) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top, 29 of 30 and 15 of 20 on the partition's own draw | full `signoff run` at each level in `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22 (runs/signoff/, runs/23_closing_round_feed_and_flat_hold.rst); doc/verification.rst |
 
 Figures from the bench come from `signoff run` at the top. Layout figures come from the flow's own reports at SS with 5% derates, 10% on the typical-only buffer macros, and 40 ps of setup uncertainty, or from `signoff run` where the run says so. The buffer macros have a typical timing view only, so every timing figure is an estimate on that account too.
 
 ## Open
 
-- Flat hold at FF (run record 22: `make -j2 THREADS=6 signoff` at commit feb31ad on the build folder of run record 21, the closing round's layout): -2.7 ps from `b1_req_data[48]` into `u_bank1/u_request.decision_data[48]`, in func, bist and shift; the top's sign-off meets hold at FF by +4.9 ps, and the partition's view reads hold at the request inputs better than flat timing does. Flat hold at SS is met (+1.4 ps, from -14.7 ps in run record 21) since the closing round took a delay buffer out in front of partition 6, the latest partition at SS; flat timing takes the port delays' reference from all registers, most of them the partitions', and the top's sign-off from the top's. At SS the partitions are clocked 22.7 to 64.1 ps before the top's registers, at FF -10.3 to +4.0 ps (runs/clock/route.txt). Attempts on flat hold: the balance on the global routes (run record 13), the ECO's tap and port register balance (15), the late partition's delay buffers with a hold derate on the partitions' outputs (17), the partitions brought to the top's registers (18), the hold margin on their pins (19), the closing round's partition step (22).
-- Port budgets in flat timing (runs/flat_timing/func.SS.txt, run record 22, the same build at commit feb31ad): 1,131 port lines over at SS in func, worst `scan_in[3]` of bank 0 at 762.8 ps of 600 (760.3 ps in run record 19, 763.0 in run record 21), `bist_addr[0]` 729.7 ps, shared-file responses 729.2 ps, `req_tag[6]` of bank 3 706.9 ps of 540. The closing round's change in front of partition 6 put more of bank 6's inputs over (1,009 lines in run record 21). In shift, `scan_en` reaches the partitions up to 2,853.0 ps after their registers' mean at SS, against the 600 ps of the partition's shift constraints; the 10 ns period leaves it +4.43 ns, and a budget that fits would change the partition's constraints and so its whole layout. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), and the budget view in the top's stages (19). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
-- The routed ECO's three rounds still time the nets they change on placement estimates, clock nets among them; on the build of run record 21 (commit c875c3a, continued at 2a9ac6b) they read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps). The closing round (commit feb31ad, run record 22) repairs what they leave, timing its swaps on the extracted wires. The rounds themselves are unchanged, since the layout was kept.
-- `signoff run --release`: the partition passed on the build of run record 18 (runs/signoff/mshr_bank_release.txt); at the top it was not run on this layout, whose flat timing misses are open in `signoff/pending`.
+- Port budgets in flat timing (runs/flat_timing/, run record 23: `make -j2 THREADS=6 signoff` in the clone of commit 88b7ff6 on the build folder of run records 21 and 22): 1,133 port lines over at SS in func, worst `scan_in[3]` of bank 7 at 731.5 ps of 600, `bist_addr[0]` of bank 0 at 731.2 ps, shared-file responses 729.4 ps, `req_tag[6]` of bank 3 at 704.6 ps of 540 (762.8 ps in run record 22 and 760.3 ps in run record 19). In shift, `scan_en` uses up to 762.3 ps of 600 (bank 0; 756.7 ps at bank 7), 2.0 ps over that figure of run record 19, where it had used up to 2,853.0 ps in run record 22. The closing round feeds the partitions' `scan_en` from the port by a chain of its own, and its trunk buffer drives both branches (36 fF); bank 0's share read 669.6 ps on the placement estimates of the trial that chose the feed's buffer and 762.3 ps in flat timing on the extracted wires. The request inputs carry the top's input buffer and hold buffers and their partitions' clock offsets, and the north ports' 500 ps port delays leave 100 ps to cross the die. Attempts: top regions by data flow and retimed fill beats (run records 11, 12), the east column and ECO rounds (14), the design slew limit on the partitions' inputs (16), the partitions brought to the top's registers (18), the budget view in the top's stages (19), and the closing round's feed and budget swaps (23). The scan ports' budgets lie out of reach of the top's 500 ps port delays with the ports where they are.
+- The routed ECO's three rounds still time the nets they change on placement estimates, clock nets among them; on the build of run record 21 (commit c875c3a, continued at 2a9ac6b) they read setup met on their estimates (+5.9, +5.1, +12.1 ps) and missed it on their own extraction (-60.7, -42.9, -56.9 ps). The closing round (run records 22 and 23) repairs what they leave, timing its swaps on the extracted wires. The rounds themselves are unchanged, since the layout was kept.
+- `signoff run --release`: the partition passed on the build of run record 18 (runs/signoff/mshr_bank_release.txt); at the top it was not run on this layout, whose port budgets are open in `signoff/pending`.
 - The clock stage's structure: the centre tap holds a copy of its tap buffer (`clone_1_clkbuf_tap_centre`) in the east column that drives the reset pipeline's registers, which stand in no region, and its leaf delays were stacked on one inner buffer; the ECO mends the second on the extracted wires, the first is left as it is (run record 15).
 - The Bloom filter's two indices are not independent within one bank. The bank's own address bits are fixed in both folds, so only 1,024 of the 16,384 index pairs can occur in a bank, and two lines of a bank that share one index share the other with a probability of 1/8, against the specification's claim that they seldom do. This raises the rate of false searches, not the function. A change would touch the specification and the RTL after freeze.
 
@@ -62,9 +62,9 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
 - Test command: `bash .ci/run` (10 of 10 steps passing in 955 s on a clean clone with an empty HOME at commit f9f80c6, after which only the README and runs/ changed; 883 s at 64eaef1, the last code commit). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks, `signoff run --early` at the partition, and `make test-checks` on that placement (each own check on its bad case from `tests/cases/`, the constraint check's in shift among them, and the routed ECO's partition balance choice, `tests/balance_choose_test.tcl`, with its bad case). Mutants run at the top only, where the draw covers the partition's modules too.
-- `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says). With `make -j2` the partition's sign-off (`make mshr_bank-signoff`) runs beside the top's stages; the top's sign-off takes `SIGNOFF_JOBS` jobs (12). In the run of record 16 the partition took 82 minutes to its views, the top's detailed route 40 and its three ECO rounds 1 h 58 min, on 6 threads; in that of record 17 the three ECO rounds took 1 h 58 min and the top's sign-off 41 minutes; in that of record 18 the rounds took 2 h 13 min and the top's sign-off 36 minutes; in that of record 19, from an empty build folder, the partition took 59 minutes to its views, the top 31 minutes from there to its hold stage, 44 to its detailed route and 2 h 24 min for the three ECO rounds (1 h 18 min for the first, which routed twice after DRT-1231). In that of records 20 and 21, on a slower machine, the partition took 116 minutes to its views, the top's detailed route 86, the three ECO rounds 4 h 14 min (1 h 33 min, 1 h 24 min and 1 h 17 min), the top's sign-off 57 minutes, and the six flat timing sessions 17 minutes side by side, three at a time, beside the top's sign-off.
+- `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says). With `make -j2` the partition's sign-off (`make mshr_bank-signoff`) runs beside the top's stages; the top's sign-off takes `SIGNOFF_JOBS` jobs (12). In the run of record 16 the partition took 82 minutes to its views, the top's detailed route 40 and its three ECO rounds 1 h 58 min, on 6 threads; in that of record 17 the three ECO rounds took 1 h 58 min and the top's sign-off 41 minutes; in that of record 18 the rounds took 2 h 13 min and the top's sign-off 36 minutes; in that of record 19, from an empty build folder, the partition took 59 minutes to its views, the top 31 minutes from there to its hold stage, 44 to its detailed route and 2 h 24 min for the three ECO rounds (1 h 18 min for the first, which routed twice after DRT-1231). In that of records 20 and 21, on a slower machine, the partition took 116 minutes to its views, the top's detailed route 86, the three ECO rounds 4 h 14 min (1 h 33 min, 1 h 24 min and 1 h 17 min), the top's sign-off 57 minutes, and the six flat timing sessions 17 minutes side by side, three at a time, beside the top's sign-off. In that of record 23 the routed ECO's closing round took 85 minutes, the partition's sign-off 29 and the top's 61.
 - `make handoff`: for each level from its final database, GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, undriven ports, the final SPEF), the netlist, SPEF and a stand-alone SDC for each mode, under `build/handoff/`; the die's pin order is generated again by `scripts/pin_order.tcl` and compared with `doc/pin_order.csv`. The integration notes are in `doc/integration.rst`.
-- `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl` and the clock repairs in `flow/crumhorn_mshr/clock_repair.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before, and the constraints after them. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, brings each partition to the top's registers at SS and FF by a mix of BUFx4_ASAP7_75t_L and BUFx2_ASAP7_75t_R in front of its clock pin (with delay buffers taken out there first where that comes nearer, in the same round as cells are added), at most 10 ps late at FF, moves leaf delays stacked on an inner clock buffer in front of its own registers, gives a long register leaf or a leaf whose clock pin slew is over 62 ps at SS copies of its driver, and delays a port register clocked more than 30 ps before the registers' mean; then it repairs slew (on the extracted wires), capacitance, setup and hold (the partitions' clock-to-output arcs at 0.92 early derate, and 15 ps of hold uncertainty at their clock pins against the constraints' 8 ps, in the hold repair; the latter from commit 3216e2f, first through make in run record 19), timing the nets it changes on placement estimates, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally (run records 12, 14 to 18). The last round leaves the clock as it is and repairs setup with 12 ps of margin and slew from 80% of the limit with a 15% design margin (commit b045a83). A closing round (`6_3_close`, `flow/crumhorn_mshr/closing_eco.tcl`, commit feb31ad), whose database the final stage fills and extracts, then changes only what it can time without long estimated wires: a tap whose registers end failing paths gets a chain of BUFx4 in front of its own buffer, as many as balance the worst setup slack of the paths into its registers against that of the paths out of them; a partition clocked more than 15 ps after the partitions' mean at SS loses one delay buffer from inside the chain in front of its pin; hold is repaired as in the rounds; and setup is repaired by cell swaps alone, each timed on the extracted wires, which a swap keeps (no buffer for setup or slew).
+- `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl` and the clock repairs in `flow/crumhorn_mshr/clock_repair.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before, and the constraints after them. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, brings each partition to the top's registers at SS and FF by a mix of BUFx4_ASAP7_75t_L and BUFx2_ASAP7_75t_R in front of its clock pin (with delay buffers taken out there first where that comes nearer, in the same round as cells are added), at most 10 ps late at FF, moves leaf delays stacked on an inner clock buffer in front of its own registers, gives a long register leaf or a leaf whose clock pin slew is over 62 ps at SS copies of its driver, and delays a port register clocked more than 30 ps before the registers' mean; then it repairs slew (on the extracted wires), capacitance, setup and hold (the partitions' clock-to-output arcs at 0.92 early derate, and 15 ps of hold uncertainty at their clock pins against the constraints' 8 ps, in the hold repair; the latter from commit 3216e2f, first through make in run record 19), timing the nets it changes on placement estimates, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally (run records 12, 14 to 18). The last round leaves the clock as it is and repairs setup with 12 ps of margin and slew from 80% of the limit with a 15% design margin (commit b045a83). A closing round (`6_3_close`, `flow/crumhorn_mshr/closing_eco.tcl`), whose database the final stage fills and extracts, then changes only what it can time without long estimated wires, or what no setup path of the flow's mode times: a tap whose registers end failing paths gets a chain of BUFx4 in front of its own buffer, as many as balance the worst setup slack of the paths into its registers against that of the paths out of them; a partition clocked more than 15 ps after the partitions' mean at SS loses one delay buffer from inside the chain in front of its pin; the partitions' `scan_en` pins are fed from the port by a chain of BUFx12f_ASAP7_75t_SL of their own, one above each partition; hold is repaired as in the rounds, but with 27 ps of hold uncertainty at the partitions' clock pins, since flat timing reads hold at their inputs 17.6 to 20.8 ps worse than the views (run record 23); and the partitions' input budgets over 740 ps and setup are repaired by cell swaps alone, each timed on the extracted wires, which a swap keeps (no buffer for setup or slew).
 - Port budgets in the top's flow: the top's placement, clock, global-route and hold stages read a budget view of the partition (`scripts/budget_view.py`, built by make as `build/mshr_bank/views/budget_SS.lib`), its SS view with each input's setup and each output's clock-to-output delay held to the specification's port budgets, scan ports left out, so that their repairs time the top's share of each boundary path; the routed ECO, the final stage, sign-off, flat timing and the hand-off read the partition's own views (run record 18). Commit a27ef5d added it; run record 19 is its first run through make.
 - `make mshr_bank-check`: the partition's floorplan check and the constraint check (`scripts/check_constraints.sh`) in func, bist, shift and flow on its placement; the latter fails on an unconstrained endpoint, a register whose data pins no clock edge times, or a constraint that matches nothing.
 - `make own-checks`, `make test-own-checks`: the scan shift, macro read and size checks on the current databases, the top's drop check on the top's sign-off output, and their bad cases.
