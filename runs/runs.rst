@@ -1848,3 +1848,15 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - setup +10.5 ps SS, hold +9.6 ps SS / +3.7 ps FF in every mode; 1,133 budget lines over in func at SS, worst 731.5 ps; ``scan_en`` in shift up to 762.3 ps; 23_closing_round_feed_and_flat_hold
+   * - CI on a clean clone, empty HOME (833 s, 10 of 10 steps), commit d8acdcc
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 23_closing_round_feed_and_flat_hold
