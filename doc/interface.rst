@@ -263,7 +263,7 @@ Each taken load to the line returns on ``ld_*`` with the bytes of that merged li
 
 The L1 bank presents no miss for a line once it has received that line's last fill beat, and withdraws a held miss to it. It re-executes such an access against its own array. Between the decision on a miss and that beat, a miss to the same line is either taken or replayed as above.
 
-A dedicated line's entry and buffer line are freed at the end of the second cycle after its last fill beat is on ``fill_*``, or at the end of the cycle in which the decision on the last miss that it waits for is on ``req_resp_valid``, whichever is later. A displaced line's buffer line is freed at the end of the cycle in which its release enters the bank's message queue, one cycle after the point that frees a dedicated line, or later while the queue is full, and its filter counters one cycle after its buffer line.
+A dedicated line's entry and buffer line are freed at the end of the second cycle after its last fill beat is on ``fill_*``, or at the end of the cycle in which the decision on the last miss that it waits for is on ``req_resp_valid``, whichever is later. A displaced line's buffer line is freed at the end of the cycle in which its release enters the bank's message queue, and its filter counters one cycle later. The release enters in the first cycle, from the one after the point that frees a dedicated line, in which no search or displace enters the queue and the queue has more free places at the start of the cycle than the count of these that hold: a miss in the decision register, ``req_ready`` high, a search answer arriving.
 
 The L1 bank reuses a load tag only after the load has returned, or after its miss was replayed or cancelled. It performs an access on its own copy of a line only when none of its earlier misses is still waiting for a decision, because a replay would otherwise reorder the two.
 
