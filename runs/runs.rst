@@ -1872,3 +1872,15 @@ One row a run that decided something. Slack is at SS with 5% derates, 10% on the
      -
      -
      - 23_closing_round_feed_and_flat_hold
+   * - CI on a clean clone, empty HOME (911 s, 10 of 10 steps), commit d269983
+     - both
+     - function, flow to placement, synthesis, own checks' bad cases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 23_closing_round_feed_and_flat_hold

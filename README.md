@@ -61,7 +61,7 @@ Figures from the bench come from `signoff run` at the top. Layout figures come f
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog, the ASAP7 platform under `$FLOW_HOME`, and Rumur for `make model`.
 
-- Test command: `bash .ci/run` (10 of 10 steps passing in 843 s on a clean clone with an empty HOME at commit 4c5e7ec, after which only documents changed; 833 s at d8acdcc). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks, `signoff run --early` at the partition, and `make test-checks` on that placement (each own check on its bad case from `tests/cases/`, the constraint check's in shift among them, and the routed ECO's partition balance choice, `tests/balance_choose_test.tcl`, with its bad case). Mutants run at the top only, where the draw covers the partition's modules too.
+- Test command: `bash .ci/run` (10 of 10 steps passing in 911 s on a clean clone with an empty HOME at commit d269983, after which only the README and runs/ changed; 843 s at 4c5e7ec, 833 s at d8acdcc). It runs three chains side by side on at most 14 threads: `signoff run --only lock,design,bench,coverage,mutants` at the top; `--only lock,design,bench,coverage` at the partition, the four-state reset check and its bad case, the bench's bad case (a fill beat one cycle late, `tb/bench_bad_case.sh`), the top's synthesis and `signoff run --early` at the top; and the partition's flow through placement with its floorplan and constraint checks, `signoff run --early` at the partition, and `make test-checks` on that placement (each own check on its bad case from `tests/cases/`, the constraint check's in shift among them, and the routed ECO's partition balance choice, `tests/balance_choose_test.tcl`, with its bad case). Mutants run at the top only, where the draw covers the partition's modules too.
 - `make signoff`: both levels from the RTL to GDS (partition first, then its routed views, then the top), the hand-off views, `signoff run` at each level, the four-state check, the own checks and the flat timing. `make mshr_bank-gds`, `make mshr_bank-views` and `make crumhorn_mshr-gds` stop at each level's GDS, and `make mshr_bank-place` or `make crumhorn_mshr-place` at placement. A stage reruns when the content of its scripts and settings changes or the database before it is newer, and its stamp holds the thread count (6 unless `THREADS` is given; the top's detailed route takes `TOP_ROUTE_THREADS`, 6, whatever `THREADS` says). With `make -j2` the partition's sign-off (`make mshr_bank-signoff`) runs beside the top's stages; the top's sign-off takes `SIGNOFF_JOBS` jobs (12). In the run of record 16 the partition took 82 minutes to its views, the top's detailed route 40 and its three ECO rounds 1 h 58 min, on 6 threads; in that of record 17 the three ECO rounds took 1 h 58 min and the top's sign-off 41 minutes; in that of record 18 the rounds took 2 h 13 min and the top's sign-off 36 minutes; in that of record 19, from an empty build folder, the partition took 59 minutes to its views, the top 31 minutes from there to its hold stage, 44 to its detailed route and 2 h 24 min for the three ECO rounds (1 h 18 min for the first, which routed twice after DRT-1231). In that of records 20 and 21, on a slower machine, the partition took 116 minutes to its views, the top's detailed route 86, the three ECO rounds 4 h 14 min (1 h 33 min, 1 h 24 min and 1 h 17 min), the top's sign-off 57 minutes, and the six flat timing sessions 17 minutes side by side, three at a time, beside the top's sign-off. In that of record 23 the routed ECO's closing round took 85 minutes, the partition's sign-off 29 and the top's 61.
 - `make handoff`: for each level from its final database, GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session, undriven ports, the final SPEF), the netlist, SPEF and a stand-alone SDC for each mode, under `build/handoff/`; the die's pin order is generated again by `scripts/pin_order.tcl` and compared with `doc/pin_order.csv`. The integration notes are in `doc/integration.rst`.
 - `make crumhorn_mshr-routed-eco`: the routed ECO of the top, on the way to its GDS (`flow/lib/routed_eco.tcl` with the repairs in `flow/crumhorn_mshr/eco.tcl` and the clock repairs in `flow/crumhorn_mshr/clock_repair.tcl`), in three rounds (`6_2_eco1`, `6_2_eco2`, `6_2_drt`), each reading the database and extracted parasitics of the stage before, and the constraints after them. A round first delays any clock tap more than 30 ps before the top registers' mean on the extracted wires, brings each partition to the top's registers at SS and FF by a mix of BUFx4_ASAP7_75t_L and BUFx2_ASAP7_75t_R in front of its clock pin (with delay buffers taken out there first where that comes nearer, in the same round as cells are added), at most 10 ps late at FF, moves leaf delays stacked on an inner clock buffer in front of its own registers, gives a long register leaf or a leaf whose clock pin slew is over 62 ps at SS copies of its driver, and delays a port register clocked more than 30 ps before the registers' mean; then it repairs slew (on the extracted wires), capacitance, setup and hold (the partitions' clock-to-output arcs at 0.92 early derate, and 15 ps of hold uncertainty at their clock pins against the constraints' 8 ps, in the hold repair; the latter from commit 3216e2f, first through make in run record 19), timing the nets it changes on placement estimates, moves only the cells it adds or changes, removes the wires of only the nets whose pins change or move and routes them again incrementally (run records 12, 14 to 18). The last round leaves the clock as it is and repairs setup with 12 ps of margin and slew from 80% of the limit with a 15% design margin (commit b045a83). A closing round (`6_3_close`, `flow/crumhorn_mshr/closing_eco.tcl`), whose database the final stage fills and extracts, then changes only what it can time without long estimated wires, or what no setup path of the flow's mode times: a tap whose registers end failing paths gets a chain of BUFx4 in front of its own buffer, as many as balance the worst setup slack of the paths into its registers against that of the paths out of them; a partition clocked more than 15 ps after the partitions' mean at SS loses one delay buffer from inside the chain in front of its pin; the partitions' `scan_en` pins are fed from the port by a chain of BUFx12f_ASAP7_75t_SL of their own, one above each partition; hold is repaired as in the rounds, but with 27 ps of hold uncertainty at the partitions' clock pins, since flat timing reads hold at their inputs 17.6 to 20.8 ps worse than the views (run record 23); and the partitions' input budgets over 740 ps and setup are repaired by cell swaps alone, each timed on the extracted wires, which a swap keeps (no buffer for setup or slew).
